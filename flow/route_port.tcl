@@ -70,13 +70,15 @@ timing_summary $report "After global routing"
 # ---------------------------------------------------------------
 # Repair with routed wires
 # ---------------------------------------------------------------
-# The hold margin covers the gap to extraction, which was up to 11 ps
-# at FF on flop-to-flop paths with a 5 ps margin here
+# The margins cover the gap to extraction. With 10 ps of setup and 12 ps
+# of hold margin here, the signed-off run of the rebuilt partition still
+# missed setup by 4.8 ps at SS and hold by 0.6 ps at FF, one endpoint
+# each; the ECO stage (flow/eco.tcl) mends what is left after routing.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 15
+repair_timing -hold -hold_margin 16 -max_buffer_percent 15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental \
