@@ -16,7 +16,7 @@ PORT     := build/xdb_port
 BRIDGE   := build/xdb_bridge
 
 .PHONY: all model signoff handoff ci ci-signoff ci-early ci-flow test-floorplan-check FORCE \
-        synth-port floorplan-port pdn-port place-port cts-port route-port finish-port abstract-port \
+        synth-port floorplan-port pdn-port place-port cts-port route-port eco-port finish-port abstract-port \
         synth-bridge floorplan-bridge pdn-bridge place-bridge clean
 
 all: place-port abstract-port place-bridge
@@ -78,6 +78,7 @@ pdn-port:       $(PORT)/2_pdn.odb
 place-port:     $(PORT)/3_place.odb $(PORT)/reports/place.png
 cts-port:       $(PORT)/4_cts.odb
 route-port:     $(PORT)/5_route.odb
+eco-port:       $(PORT)/5_2_eco.odb
 finish-port:    $(PORT)/6_final.gds
 abstract-port:  $(PORT)/abstract.done
 
@@ -127,8 +128,16 @@ $(PORT)/stamps/route.sha: $(PORT)/4_cts.odb FORCE
 $(PORT)/5_route.odb: $(PORT)/stamps/route.sha
 	$(call run,xdb_port,5_route,THREADS=$(PORT_THREADS) $(OPENROAD) flow/route_port.tcl)
 
-$(PORT)/stamps/finish.sha: $(PORT)/5_route.odb FORCE
-	$(call hash,$(PORT)/5_route.odb flow/finish_port.tcl)
+# Timing ECO on the routed database; a copy when nothing needs repair
+$(PORT)/stamps/eco.sha: $(PORT)/5_route.odb FORCE
+	$(call hash,$(PORT)/5_route.odb flow/eco.tcl \
+	  constraints/xdb_port.sdc constraints/xdb_port.func.sdc)
+
+$(PORT)/5_2_eco.odb: $(PORT)/stamps/eco.sha
+	$(call run,xdb_port,5_2_eco,LEVEL=xdb_port THREADS=$(PORT_THREADS) $(OPENROAD) flow/eco.tcl)
+
+$(PORT)/stamps/finish.sha: $(PORT)/5_2_eco.odb FORCE
+	$(call hash,$(PORT)/5_2_eco.odb flow/finish_port.tcl)
 
 # The final database, DEF, netlist, GDS and picture come from one session
 $(PORT)/6_final.gds: $(PORT)/stamps/finish.sha
@@ -188,17 +197,19 @@ $(BRIDGE)/stamps/place.sha: $(BRIDGE)/2_pdn.odb FORCE
 $(BRIDGE)/3_place.odb: $(BRIDGE)/stamps/place.sha
 	$(call run,xdb_bridge,3_place,LEVEL=xdb_bridge $(OPENROAD) flow/place.tcl)
 
-.PHONY: cts-bridge route-bridge finish-bridge
+.PHONY: cts-bridge route-bridge eco-bridge finish-bridge
 
 cts-bridge:    $(BRIDGE)/4_cts.odb
 route-bridge:  $(BRIDGE)/5_route.odb
+eco-bridge:    $(BRIDGE)/5_2_eco.odb
 finish-bridge: $(BRIDGE)/6_final.gds
 
 BRIDGE_VIEWS := $(foreach role,slow fast,$(PORT)/views/xdb_port_$(role).lib)
 BRIDGE_SDC   := constraints/xdb_bridge.sdc constraints/xdb_bridge.func.sdc
 
 $(BRIDGE)/stamps/cts.sha: $(BRIDGE)/3_place.odb FORCE
-	$(call hash,$(BRIDGE)/3_place.odb $(BRIDGE_VIEWS) $(BRIDGE_SDC) flow/cts_bridge.tcl flow/htree_bridge.tcl)
+	$(call hash,$(BRIDGE)/3_place.odb $(BRIDGE_VIEWS) $(PORT)/views/xdb_port_clock_slow.txt \
+	  $(BRIDGE_SDC) flow/cts_bridge.tcl flow/htree_bridge.tcl)
 
 $(BRIDGE)/4_cts.odb: $(BRIDGE)/stamps/cts.sha
 	$(call run,xdb_bridge,4_cts,$(OPENROAD) flow/cts_bridge.tcl)
@@ -210,9 +221,15 @@ $(BRIDGE)/stamps/route.sha: $(BRIDGE)/4_cts.odb FORCE
 $(BRIDGE)/5_route.odb: $(BRIDGE)/stamps/route.sha
 	$(call run,xdb_bridge,5_route,$(OPENROAD) flow/route_bridge.tcl)
 
+$(BRIDGE)/stamps/eco.sha: $(BRIDGE)/5_route.odb FORCE
+	$(call hash,$(BRIDGE)/5_route.odb $(BRIDGE_VIEWS) $(BRIDGE_SDC) flow/eco.tcl)
+
+$(BRIDGE)/5_2_eco.odb: $(BRIDGE)/stamps/eco.sha
+	$(call run,xdb_bridge,5_2_eco,LEVEL=xdb_bridge $(OPENROAD) flow/eco.tcl)
+
 # The merged GDS needs the routed partition's own
-$(BRIDGE)/stamps/finish.sha: $(BRIDGE)/5_route.odb FORCE
-	$(call hash,$(BRIDGE)/5_route.odb $(PORT)/6_final.gds $(PORT)/views/xdb_port.lef flow/finish_bridge.tcl)
+$(BRIDGE)/stamps/finish.sha: $(BRIDGE)/5_2_eco.odb FORCE
+	$(call hash,$(BRIDGE)/5_2_eco.odb $(PORT)/6_final.gds $(PORT)/views/xdb_port.lef flow/finish_bridge.tcl)
 
 $(BRIDGE)/6_final.gds: $(BRIDGE)/stamps/finish.sha
 	$(call run,xdb_bridge,6_finish,$(OPENROAD) flow/finish_bridge.tcl)

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 set out      build/xdb_bridge
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_db $out/5_route.odb
+read_db $out/5_2_eco.odb
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # ---------------------------------------------------------------
