@@ -331,33 +331,20 @@ global_route -start_incremental
 # Spine tree against the partitions
 # ---------------------------------------------------------------
 # The partitions' registers lie one internal insertion delay below their
-# taps. That delay is the clock tree path of the partition's slow timing
-# view (the midpoint of its least and greatest, when both are given).
-# Each spine tap gets a chain of delay buffers below it until the mean
-# arrival at its registers lies that far below the tap.
-set view $port_views/xdb_port_slow.lib
-set handle [open $view r]
-set liberty [read $handle]
+# taps: the mean clock arrival at the partition's registers that its SS
+# view session measured. Each spine tap gets a chain of delay buffers
+# below it until the mean arrival at its registers lies that far below
+# the tap.
+set clock_file $port_views/xdb_port_clock_slow.txt
+set handle [open $clock_file r]
+set partition_clock [read $handle]
 close $handle
-set latency {}
-set start [string first {pin("clk")} $liberty]
-if {$start < 0} {
-  error "$view has no clk pin"
+if {![dict exists $partition_clock mean]} {
+  error "$clock_file gives no mean arrival"
 }
-foreach kind {min max} {
-  set at [string first "timing_type : ${kind}_clock_tree_path" $liberty $start]
-  if {$at >= 0 && [regexp -start $at {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $liberty -> value]} {
-    dict set latency $kind $value
-  }
-}
-if {![dict exists $latency max]} {
-  error "$view gives no clock tree path for clk"
-}
-set partition_insertion [dict get $latency max]
-if {[dict exists $latency min] && [dict get $latency min] > 0} {
-  set partition_insertion [expr {([dict get $latency min] + [dict get $latency max]) / 2}]
-}
-puts "htree: partition insertion from $view: [format %.1f $partition_insertion] ps ($latency)"
+set partition_insertion [dict get $partition_clock mean]
+puts "htree: partition insertion from $clock_file: [format %.1f $partition_insertion] ps\
+  ([dict get $partition_clock earliest] to [dict get $partition_clock latest])"
 
 dict for {tap kind} $taps {
   if {$kind ne "spine"} continue
