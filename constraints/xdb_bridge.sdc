@@ -106,9 +106,11 @@ set_output_delay {*}$apb_clock -min 0    [get_ports {scan_out[17]}]
 # The clocks are asynchronous. Every crossing is a level handshake whose
 # address and data stay stable while the request is open, so only the
 # delay is bounded (one clk period, well inside the two-flop
-# synchronizer's settling time) and hold is not checked.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]
+# synchronizer's settling time) and hold is not checked. In scan the
+# tester runs clk at 10 ns, and scan_en reaches the APB chain's flops
+# across this bound, so the bound follows the clk period.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 # Same crossings: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -118,7 +118,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
+# Long spine wires broke the 320 ps slew limit at SS on 18 pins of the
+# first routed top, so slew and load are repaired on the routed wires
+# ahead of timing.
 global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement

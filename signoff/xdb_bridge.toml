@@ -72,6 +72,13 @@ reason = "scan flip-flops are swapped in and chains stitched after placement"
 # ---------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_port0.rst_n", "u_port1.rst_n", "u_port2.rst_n", "u_port3.rst_n"]
+modes  = ["func"]
+reason = "each partition releases the core reset through its own xdb_rst_sync, which the partition's sign-off checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "preset_n"]
 modes  = ["func"]
@@ -82,3 +89,23 @@ scheme = "other"
 from   = ["rst_n", "preset_n"]
 modes  = ["scan"]
 reason = "scan_mode bypasses the reset synchronizers so that the tester drives reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.request", "u_spine.ack"]
+reason = "request and acknowledge levels of the configuration handshake, each through a two-flop xdb_sync (design specification, Configuration)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.core_up"]
+reason = "core-out-of-reset status, read on pclk through a two-flop xdb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.held_write", "u_spine.held_index", "u_spine.held_target", "u_spine.held_ports", "u_spine.held_table_data", "u_spine.held_word"]
+reason = "APB write fields held in pclk registers while the request is open; the core samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.read_data"]
+reason = "read data held in clk registers until the acknowledge; the APB side returns it only after the synchronized acknowledge"
