@@ -20,8 +20,8 @@ module xdb_bridge_tb;
   bit   clocks_on  = 0;
   logic clk        = 1'b0;
   logic pclk       = 1'b0;
-  logic rst_n      = 1'b0;
-  logic preset_n   = 1'b0;
+  logic rst_n      = 1'b1;
+  logic preset_n   = 1'b1;
 
   initial begin
     wait (clocks_on);
@@ -205,6 +205,7 @@ module xdb_bridge_tb;
   bit           flush_at_down = 0;
   logic [7:0]   rst_hist;
   int           ready_rise;
+  bit           ready_wait = 0;
   longint       rst_rise_cycle;
 
   // Edge drops by a partner
@@ -1016,10 +1017,20 @@ module xdb_bridge_tb;
         fail("ready level low long after the core reset ended");
       if (s_bridge_ready != {4{s_bridge_ready[0]}} || n_bridge_ready != {4{s_bridge_ready[0]}})
         fail($sformatf("ready levels differ: south %b north %b", s_bridge_ready, n_bridge_ready));
-      if (rst_hist[1:0] == 2'b01)
+      if (rst_hist[1:0] == 2'b01) begin
         rst_rise_cycle = cycle;
-      if (s_bridge_ready[0] && ready_rise < 0)
+        ready_wait     = 1;
+      end
+
+      // The edge samples rst_n high first at rst_rise_cycle, and the
+      // ready level is 1 from the second cycle after that edge.
+      if (s_bridge_ready[0] && ready_wait) begin
+        ready_wait = 0;
         ready_rise = int'(cycle - rst_rise_cycle);
+        if (ready_rise != 3)
+          fail($sformatf("ready level seen %0d edges after the core reset ended, expected 3",
+                         ready_rise));
+      end
       m.now = cycle;
 
       expire_due();
@@ -1876,6 +1887,34 @@ module xdb_bridge_tb;
 
     check_credits_idle();
     check_all_registers();
+
+    // Reads alone at line rate, one direction at a time. Each read
+    // needs room in the response queue at its launch end, which an
+    // empty queue always has.
+    split_pct  = 0;
+    gen_weight = '{0, 1, 0};
+    for (int side = 0; side < 2; side++) begin
+      for (int p = 0; p < 4; p++)
+        gen_on[p][side] = 1;
+      wait_cycles(300);
+      for (int p = 0; p < 4; p++)
+        out_count[p][1 - side] = 0;
+      count_on = 1;
+      wait_cycles(1000);
+      count_on = 0;
+      traffic(0);
+      drain(3000, 1);
+      for (int p = 0; p < 4; p++) begin
+        rate = real'(out_count[p][1 - side]) / 1000.0;
+        $display("reads port %0d %s: %0d in 1000 cycles", p,
+                 side == 0 ? "south to north" : "north to south", out_count[p][1 - side]);
+        if (rate < 0.95)
+          fail($sformatf("port %0d: reads alone reach %0.3f headers per cycle, expected 1",
+                         p, rate));
+      end
+    end
+    check_credits_idle();
+    check_all_registers();
   endtask
 
   // ---------------------------------------------------------------
@@ -2063,6 +2102,96 @@ module xdb_bridge_tb;
     drain(400, 1);
   endtask
 
+  // Three timeouts of tag k. Tags 0 to k time out twice and are held
+  // back, then late completions return tag k to use one generation at
+  // a time, so every later read that gets k uses it alone.
+  function automatic int job_tag(job_t j);
+    return j.side == 1 ? int'(j.request[174:168]) : int'(j.request[108:102]);
+  endfunction
+
+  function automatic send_t answer(int p, job_t j);
+    return j.side == 1 ? g.north_completion(p, j.request, 1) : g.south_completion(p, j.request, 1);
+  endfunction
+
+  task automatic tag_rounds(input int p, input int side, input int k);
+    int    from;
+    int    period;
+    int    settle;
+    job_t  j;
+    job_t  late_jobs [$];
+    from   = 1 - side;
+
+    // No tag of a round may expire before the round's last launch
+    period = k < 20 ? 32 : 64;
+    settle = 4 * period + 24 + k;
+    enable_ports(4'(1 << p), 24'(period));
+    strict_alloc[p][from] = 1;
+    hold_cpl[p][side]     = 1;
+    clear_regs(4'(1 << p), 4'(1 << p));
+
+    // Rounds 1 and 2: tags 0 to k time out twice, tag k's reads are kept
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i <= k; i++) begin
+        tmp_send = from == 0 ? g.ig_request(p, 1) : g.eg_request(p, 1);
+        push_send(p, from, 1, tmp_send);
+      end
+      wait_jobs(p, side, k + 1);
+      for (int i = 0; i <= k; i++) begin
+        j = take_job(p, side);
+        if (job_tag(j) == k)
+          late_jobs.push_back(j);
+      end
+      wait_cycles(settle);
+    end
+    if (late_jobs.size() != 2)
+      fail($sformatf("port %0d side %0d: tag %0d seen %0d times in two rounds", p, side, k,
+                     late_jobs.size()));
+
+    // Round 3: generation 0 again while generation 1 is still stale
+    tmp_send = answer(p, late_jobs[0]);
+    send_one(p, side, tmp_send, 16);
+    tmp_send = from == 0 ? g.ig_request(p, 1) : g.eg_request(p, 1);
+    send_one(p, from, tmp_send, 5);
+    wait_jobs(p, side, 1);
+    j = take_job(p, side);
+    late_jobs.push_back(j);
+    wait_cycles(settle);
+
+    // Round 4: tag k is held back, the read gets k + 1
+    tmp_send = from == 0 ? g.ig_request(p, 1) : g.eg_request(p, 1);
+    send_one(p, from, tmp_send, 5);
+    wait_jobs(p, side, 1);
+    j = take_job(p, side);
+    tmp_send = answer(p, j);
+    send_one(p, side, tmp_send, 10);
+
+    // Round 5: generation 1 once its late completion is in, answered
+    // after posted requests have passed on the same stream
+    tmp_send = answer(p, late_jobs[1]);
+    send_one(p, side, tmp_send, 16);
+    tmp_send = from == 0 ? g.ig_request(p, 1) : g.eg_request(p, 1);
+    send_one(p, from, tmp_send, 5);
+    wait_jobs(p, side, 1);
+    j = take_job(p, side);
+    for (int i = 0; i < 3; i++) begin
+      tmp_send = from == 0 ? g.ig_request(p, 0) : g.eg_request(p, 0);
+      push_send(p, from, 0, tmp_send);
+    end
+    wait_cycles(12);
+    tmp_send = answer(p, j);
+    send_one(p, side, tmp_send, 10);
+    tmp_send = answer(p, late_jobs[2]);
+    send_one(p, side, tmp_send, 10);
+
+    // Tags 0 to k - 1 stay held back until the release
+    table_write(4'(1 << p), 7, 0, 64'd3);
+    drain(400, 1);
+    hold_cpl[p][side]     = 0;
+    strict_alloc[p][from] = 0;
+    check_events(p);
+    check_capture(p);
+  endtask
+
   task automatic test_tags();
     send_t s;
     job_t  j;
@@ -2214,6 +2343,15 @@ module xdb_bridge_tb;
     drain(3000, 1);
     check_credits_idle();
     check_all_registers();
+
+    // Third timeouts of a low and a high tag in each direction
+    table_write(4'hF, 7, 0, 64'd3);
+    tag_rounds(0, 1, 4);
+    tag_rounds(1, 0, 4);
+    tag_rounds(2, 1, 114);
+    tag_rounds(3, 0, 114);
+    enable_ports(4'hF, 24'd0);
+    check_credits_idle();
   endtask
 
   // ---------------------------------------------------------------
@@ -2373,6 +2511,78 @@ module xdb_bridge_tb;
     check_credits_idle();
   endtask
 
+  // Request from bus 01 whose address selects window w and the given
+  // slice at the given shift
+  function automatic send_t slice_request(int w, int shift, int slice, int cls);
+    send_t       s;
+    logic [63:0] address;
+    address = g.rnd64();
+    for (int b = 0; b < 6; b++)
+      address[shift + b] = slice[b];
+    address[63:62] = 2'(w);
+    s.word = {32'd0, g.request_hdr(g.fmt_of(cls), 8'h01, address), g.rnd()};
+    s.cls  = cls;
+    s.raw  = 0;
+    return s;
+  endfunction
+
+  // Each window covers a quarter of the address space. Every shift
+  // from 2 to 56 in the fine and the coarse step reads ATT entries
+  // whose indices differ from entry 0 of the window in one bit each.
+  task automatic window_sweep();
+    int shifts [15] = '{2, 8, 9, 10, 11, 12, 13, 14, 15, 16, 24, 32, 40, 48, 56};
+    int slices [8]  = '{0, 1, 2, 4, 8, 16, 32, 63};
+
+    for (int w = 0; w < 4; w++)
+      for (int i = 0; i < 8; i++)
+        table_write(4'hF, 2, 8'(w * 64 + slices[i]), att_data(52'(g.rnd64()), 1, 8'(g.rnd())));
+    for (int w = 0; w < 4; w++) begin
+      table_write(4'hF, 3, 8'(w), {2'(w), 62'd0});
+      table_write(4'hF, 4, 8'(w), {2'(w), {62{1'b1}}});
+    end
+
+    for (int i = 0; i < 15; i++)
+      for (int w = 0; w < 4; w++) begin
+        table_write(4'hF, 5, 8'(w), {55'd0, 1'b1, 2'd0, 6'(shifts[i])});
+        for (int p = 0; p < 4; p++)
+          for (int k = 0; k < 8; k++) begin
+            tmp_send = slice_request(w, shifts[i], slices[k], 0);
+            push_send(p, 0, 0, tmp_send);
+          end
+        drain(300, 0);
+      end
+
+    // Window numbers of 4 and above change nothing
+    table_write(4'hF, 5, 8'h05, {55'd0, 1'b0, 2'd0, 6'd2});
+    table_write(4'hF, 4, 8'h06, 64'd0);
+    table_write(4'hF, 3, 8'h07, {64{1'b1}});
+    for (int p = 0; p < 4; p++)
+      for (int w = 0; w < 4; w++) begin
+        tmp_send = slice_request(w, 56, slices[7 - 2 * w], 0);
+        push_send(p, 0, 0, tmp_send);
+      end
+    drain(300, 0);
+  endtask
+
+  // Reads whose tag entries hold domains with every bit set somewhere:
+  // 50, 51 and AE going south, 60, 61 and 9E going north
+  task automatic domain_reads();
+    table_write(4'hF, 1, 8'h93, map_data(1, 8'hAE, 8'h0C));
+    table_write(4'hF, 1, 8'hA3, map_data(1, 8'h9E, 8'h1D));
+    table_write(4'hF, 2, 8'h00, att_data(52'(g.rnd64()), 1, 8'h9E));
+    for (int p = 0; p < 4; p++)
+      g.eg_buses[p] = '{8'h93};
+    for (int i = 0; i < 4; i++)
+      for (int p = 0; p < 4; p++) begin
+        tmp_send = g.eg_request(p, 1);
+        push_send(p, 1, 1, tmp_send);
+        tmp_send = slice_request(0, 56, 0, 1);
+        push_send(p, 0, 1, tmp_send);
+      end
+    drain(800, 1);
+    g.default_lists();
+  endtask
+
   task automatic test_tables();
     region_t    r;
     send_t      s;
@@ -2513,6 +2723,12 @@ module xdb_bridge_tb;
     wait_cycles(300);
     traffic(0);
     drain(2000, 1);
+    check_credits_idle();
+    check_all_registers();
+
+    // Window shifts, ATT index bits and tag entry domains
+    window_sweep();
+    domain_reads();
     check_credits_idle();
     check_all_registers();
   endtask
@@ -3136,7 +3352,13 @@ module xdb_bridge_tb;
       end
     join_none
 
-    // Power-up resets
+    // Power-up resets, asserted before the clocks start. The falling
+    // edge clears the reset synchronizers at once, so that no register
+    // state from power-up reaches the first clock edge.
+    #(1.0);
+    rst_n    = 1'b0;
+    preset_n = 1'b0;
+    #(1.0);
     clocks_on = 1;
     #(40.0);
     preset_n = 1'b1;
