@@ -21,7 +21,7 @@ PARTITIONS     := u_port0 u_port1 u_port2 u_port3
 CLOCK_TAPS     ?= u_port*/clk htree_tap*/Y
 FLAT_CLOCKS    ?= propagated
 
-.PHONY: xstate scan-shift scan-shift-port scan-shift-bridge flat-timing clock-report \
+.PHONY: ir-top xstate scan-shift scan-shift-port scan-shift-bridge flat-timing clock-report \
         area-report placed-views scan-shift-placed flat-timing-placed \
         area-report-placed test-checks
 
@@ -101,6 +101,22 @@ area-report:
 	exit $$failed
 
 # ---------------------------------------------------------------
+# Drop of the top's own grid
+# ---------------------------------------------------------------
+# Sign-off loads each partition at one node, so this run judges the
+# top grid without those nodes. The partition's power is its own
+# sign-off's workload figure; the top's cells switch at 0.2.
+IR_PARTITION_MW ?= 53.8
+IR_TOP_DB       ?= $(BRIDGE_OUT)/layout/final.odb
+
+ir-top:
+	@mkdir -p $(CHECKS)/ir
+	IR_DB=$(IR_TOP_DB) IR_OUT=$(CHECKS)/ir IR_LIMIT_PCT=0.8 IR_PARTITION_MW=$(IR_PARTITION_MW) \
+	  IR_ACTIVITY=0.2 LIB_DIR=$(CHECK_LIBS) openroad -no_init -exit scripts/ir_top.tcl > $(CHECKS)/ir/ir_top.log 2>&1; \
+	status=$$?; grep -E "^(VDD|VSS|IR )" $(CHECKS)/ir/ir_top.log \
+	  || { echo "IR FAIL: no verdict, see $(CHECKS)/ir/ir_top.log"; exit 1; }; exit $$status
+
+# ---------------------------------------------------------------
 # Trial runs on the placed databases
 # ---------------------------------------------------------------
 # Netlists and estimated parasitics from 3_place.odb. Figures from
@@ -172,6 +188,11 @@ test-checks: $(AREA_CASE_DB)
 	  $(late_clock_session) CORNER=SS FLAT_OUT=$(CASES)/clock CLOCK_TAPS="tap_west/Y u_part0/clk" \
 	    sta -no_init -exit scripts/clock_report.tcl,\
 	  ^CLOCK FAIL SS: tap spread)
+	$(call expect_failure,ir-top,\
+	  IR_DB=$(IR_TOP_DB) IR_CASE=tests/cases/ir/sparse_m6.tcl IR_OUT=$(CASES)/ir IR_LIMIT_PCT=0.8 \
+	    IR_PARTITION_MW=$(IR_PARTITION_MW) IR_ACTIVITY=0.2 LIB_DIR=$(CHECK_LIBS) \
+	    openroad -no_init -exit scripts/ir_top.tcl,\
+	  ^IR FAIL: VDD drop)
 	$(call expect_failure,area-report,\
 	  AREA_DB=$(AREA_CASE_DB) AREA_CASE=tests/cases/area/half_slvt.tcl \
 	    AREA_OUT=$(CASES)/area.txt openroad -no_init -exit scripts/area_report.tcl,\

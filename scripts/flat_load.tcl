@@ -105,12 +105,48 @@ if {[llength $sram_cells]} {
 # ---------------------------------------------------------------
 # Annotation
 # ---------------------------------------------------------------
-# Every net with a load must carry extracted parasitics
+# Every net with a load must carry extracted parasitics. Extraction
+# writes none for a net that nothing reads (an unused SRAM output, a
+# buffer left without loads), so those drivers are listed apart.
 set annotation $out/annotation.txt
 report_parasitic_annotation -report_unannotated > $annotation
-set unannotated 0
 set handle [open $annotation r]
-foreach {match count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} [read $handle]] {
-  incr unannotated $count
+set text [read $handle]
+close $handle
+if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
+  flat_fail "no driver count in $annotation"
 }
+set unannotated 0
+set unloaded    0
+foreach line [split $text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    flat_fail "$annotation names $name, which the netlist lacks"
+  }
+  set loads 0
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net]} {
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_full_name $other] ne [get_full_name $pin]} {
+        incr loads
+      }
+    }
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads} {
+    incr unannotated
+  } else {
+    incr unloaded
+  }
+}
+if {$unannotated + $unloaded < $listed} {
+  flat_fail "$annotation lists fewer drivers than its count of $listed"
+}
+set handle [open $annotation a]
+puts $handle "$unloaded of them drive no load, $unannotated loaded drivers lack parasitics"
 close $handle
