@@ -85,11 +85,13 @@ tee -quiet -append -file $report "report_checks -path_delay min -scenes FF -grou
 # The ECO aims 3 ps past zero, since sign-off's extraction is not this one
 set target 3.0
 set worst [tcl::mathfunc::min $ss_setup $ss_hold $ff_setup $ff_hold]
+# Extraction drops the router's patches from the database, so the
+# routed database is copied, never written from this session
 if {$worst >= $target} {
   set handle [open $report a]
   puts $handle "\nNo repair: worst slack $worst ps"
   close $handle
-  write_db $out/5_2_eco.odb
+  file copy -force $out/5_route.odb $out/5_2_eco.odb
   exit
 }
 
@@ -154,6 +156,7 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 set markers [detailed_route_num_drvs]
+write_db $out/5_2_eco.odb
 
 extract $out
 slack_summary $report "After ECO"
@@ -163,6 +166,6 @@ set handle [open $report a]
 puts $handle "\nDetailed route: $markers markers"
 close $handle
 if {$markers > 0} {
+  file delete $out/5_2_eco.odb
   error "ECO route left $markers markers"
 }
-write_db $out/5_2_eco.odb
