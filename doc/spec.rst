@@ -186,14 +186,14 @@ edge t+7, the counter moves at edge t+8 and the credit is used at edge t+9.
 
 .. table:: Credit figures
 
-   ==============================================  ========
-   Figure                                          Value
-   ==============================================  ========
-   near-end loop                                   4 cycles
-   queue depth per class                           6
-   far-end loop                                    9 cycles
-   minimum credits a partner advertises, per class 9
-   ==============================================  ========
+   ================================================  ========
+   Figure                                            Value
+   ================================================  ========
+   near-end loop                                     4 cycles
+   queue depth per class                             6
+   far-end loop                                      9 cycles
+   minimum credits a partner advertises, per class   9
+   ================================================  ========
 
 The minimum grows by one for each stage added between launch and the output
 register. Fewer credits give credits/9 headers per cycle on that class.
@@ -337,7 +337,7 @@ each within five minutes on four threads.
    Model               Size checked                                      States       Time
    ==================  ================================================  ===========  ==========
    ``xdb_messages``    1 tag, one requester with three requests, queues  2,516,400    27 s
-                       of 1 or 2, 1 credit per class, free pipeline of 2
+                       of 1 or 2, 1 credit a class, free pipeline of 2
    ``xdb_arbiter``     1 tag, 1 entry per class, 3 pipeline stages,      159,584      26 s
                        far loop of 5 cycles with 2 credits
    ==================  ================================================  ===========  ==========
@@ -586,13 +586,23 @@ about 230 ps for the H-tree.
 Power
 =====
 
-Both levels use M1 and M2 follow-pin rails. The partition adds M3 and M4
-straps at a 10.8 um pitch and M5 straps at 5.4 um, which run on over every
-SRAM and reach its M4 supply pins through M4 to M5 vias. The partition's
-supply pins are its M5 straps. The top adds M6 straps at 5.4 um and M7 straps
-at 10.8 um, which land on the partitions' M5 straps. Of the 2% static drop
-allowed on each rail, 1.2% is given to the partition and 0.8% to the top,
-because the two drops add.
+Both levels use M1 and M2 follow-pin rails. The partition adds M3, M4 and
+M5 straps at a 5.4 um pitch. The M5 straps run on over every SRAM and reach
+its M4 supply pins through M4 to M5 vias. The partition's supply pins are its
+M5 straps. The top adds M6 straps at 5.4 um and M7 straps at 10.8 um, which
+land on the partitions' M5 straps. Of the 2% static drop allowed on each
+rail, 1.2% is given to the partition and 0.8% to the top, because the two
+drops add.
+
+The partition draws about 54 mW on the sign-off workload, which is near
+2.8 W/mm2 over its outline. Most of its drop lies on the rails between M3
+straps, and a rail fed from both ends drops with the square of the distance
+between feeds. With M3 and M4 at 10.8 um the partition dropped 2.98%, most
+of it in the strips between the SRAMs and the north and south core edges,
+which no M4 strap reached. Halving the M3 pitch cuts the rail share to a
+quarter, and an M4 offset of 2.7 um places two strap pairs in each of those
+strips, for about 7% of the M3 and M4 tracks. The partition then dropped
+0.58%.
 
 Partition budgets
 =================

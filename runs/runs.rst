@@ -19,4 +19,6 @@ at the worst corner with the number of failing endpoints in the record.
    2026-12-24  xdb_port    98192c5     route, 12ps  +6.7     0        -1.9 (FF)   0         0      9,029 um2   ``routed_partition.rst``
    2026-12-24  xdb_bridge  98192c5     route        +116.1   0        -27.2 (SS)  0         0      2,955 um2   ``top_first_route.rst``
    2026-12-24  xdb_port    a6a2150     route        -4.8     -4.8     -0.6 (FF)   0         0      n/a         ``partition_rebuild.rst``
+   2026-12-24  xdb_bridge  a6a2150     route        >= 0     0        +5.7 (FF)   0         1,498  3,031 um2   ``top_whole_run.rst``
+   2026-12-24  xdb_port    a6a2150     route, grid  +16.9    0        +6.3 (FF)   0         15k    9,867 um2   ``partition_grid.rst``
    ==========  ==========  ==========  ===========  =======  =======  ==========  ========  =====  ==========  =============================

@@ -1,0 +1,16 @@
+name,figure,value
+xdb_port,bench_headers_per_cycle,1
+xdb_port,bench_latency_cycles,6
+xdb_port,cell_area_um2,9867.44
+xdb_port,core_area_um2,19683
+xdb_port,die_area_um2,20034.1
+xdb_port,excepted_endpoints,6174
+xdb_port,exceptions,4
+xdb_port,hold_slack_ns,0.006347
+xdb_port,max_delays_ns,11
+xdb_port,period_ns,1
+xdb_port,power_mw,53.8003
+xdb_port,setup_slack_ns,0.01688
+xdb_port,synth_cells,54156
+xdb_port,timed_endpoints,64304
+xdb_port,wire_length_um,434338

@@ -24,22 +24,22 @@ derate, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, partition | WNS >= 0 | -4.8 ps, 1 of 25,404 endpoints | sign-off of the rebuilt partition, RTL a6a2150, flow efb0f90 |
-| Hold at SS and FF, partition | >= 0 | -0.6 ps at FF, 1 endpoint; +8.9 ps at SS | same |
-| Setup and hold, top | >= 0 | setup +116.1 ps at SS; hold -27.2 ps at SS, -12.6 ps at FF on spine scan-shift paths | `runs/top_first_route.rst`, RTL 98192c5 |
-| Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) | bench workload, a5c3cff |
-| Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) | bench workload, a5c3cff |
+| Setup at SS, 1.0 GHz, partition | WNS >= 0 | +16.9 ps in the flow's extraction; sign-off slack passes in both modes at every corner | `runs/partition_grid.rst`, RTL a6a2150, flow 8eb5925 |
+| Hold at SS and FF, partition | >= 0 | +4.5 ps at FF in the flow's extraction; sign-off slack passes | same |
+| Setup and hold, top | >= 0 | flat run on the first top: only the old partition's own -4.8 ps setup and -0.6 ps hold; spine to partition paths +407.6 ps setup at SS, +28.3 ps hold at FF | `runs/top_whole_run.rst` |
+| Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) | bench workload |
+| Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) | bench workload |
 | Partition size | about 24,000 cells | 48,433 cells synthesized, `NUM_WINDOWS` = 4 | `runs/trial_placement.rst` |
 | Partition outline at 52% | column about 3:1 | 79.7 x 237.1 um, 3.00:1 | `runs/trial_placement.rst` |
 | Channels between partitions | <= 10 um | 8.05 to 8.14 um | `runs/trial_placement.rst` |
-| Tap spread at SS | <= 20 ps | 6.7 ps on global routes | `runs/top_first_route.rst` |
-| Skew over all flops | <= 100 ps | partition 42 ps; whole bridge about 111 ps from the partition's Liberty view, flat run not yet made | `runs/routed_partition.rst`, `runs/top_first_route.rst` |
-| Insertion, root to any flop | <= 600 ps | about 487 ps | `runs/top_first_route.rst` |
-| Hold buffers | < 10% of cell area | partition 8.8%, top 4.0% | routed runs |
+| Tap spread at SS | <= 20 ps | 9.0 ps flat on the first top; 2.4 ps at the rebuilt top's tree stage | `runs/top_whole_run.rst` |
+| Skew over all flops | <= 100 ps | 151.0 ps flat on the first top, whose spine was balanced to views without wire load; the rebuilt top's tree stage places spine registers at 463 to 523 ps against partition registers at about 466 to 512 ps, not yet measured flat | `runs/top_whole_run.rst` |
+| Insertion, root to any flop | <= 600 ps | 521.2 ps flat on the first top | `runs/top_whole_run.rst` |
+| Hold buffers | < 10% of cell area | top 7.7% at the rebuilt top's tree stage | `runs/top_whole_run.rst` |
 | SLVT share | <= 35% of cells | 0% | routed runs |
-| Static IR drop | 1.2% partition, 0.8% top | partition 2.98% VDD, 1.29% VSS; top not measured | `runs/partition_rebuild.rst` |
-| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | bench, a5c3cff |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top, a5c3cff |
+| Static IR drop | 1.2% partition, 0.8% top | see Open items | `runs/partition_grid.rst`, `runs/top_whole_run.rst` |
+| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | bench |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; partition 30 of 30 and 20 of 20 | bench of 46b3d83 |
 
 RTL freeze: the RTL is frozen at commit a6a2150. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -84,6 +84,8 @@ places `xdb_port` and holds it to the floorplan check, and runs
 | `make model` | both Murphi models (outside CI) |
 | `make xstate` | four-state reset simulation in Icarus |
 | `make scan-shift`, `flat-timing`, `clock-report`, `area-report` | own checks on the final layout |
+| `make ir-top` | drop of the top's own grid, which stands in for sign-off's `ir` at the top (see Open items) |
+| `make eco-port`, `make eco-bridge` | timing ECO on the routed database, a copy when nothing needs repair |
 | `make test-checks`, `make test-floorplan-check` | each own check on its bad input, expected to fail |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
@@ -91,21 +93,37 @@ committed files.
 
 ## Open items
 
-Each miss of a sign-off run stands in `signoff/pending` with its figure. The
-main ones:
+Each miss of a sign-off run stands in `signoff/pending` with its figure and
+reason. The main ones:
 
-- The partition misses setup by 4.8 ps and hold by 0.6 ps, each on one
-  endpoint, after the rebuild from the frozen RTL. The ECO stage that should
-  fix them is not written yet.
-- The top has been routed only against the partition of RTL 98192c5, with a
-  patched copy of the partition LEF, so it cannot be signed off as it stands.
-  It misses hold on spine scan-shift paths and setup of `scan_en` in `scan`
-  mode, and its H-tree nets lacked parasitics (fixed in efb0f90, not rerun).
-- Skew over all flops of the bridge is about 111 ps against 100 ps, and the
-  flat timing run (`make flat-timing`, `make clock-report`) has not been made
-  on the routed levels.
-- The partition drops 2.98% on VDD and 1.29% on VSS against 1.2%, and the
-  top has not been measured.
-- The partition's own mutant draw catches 23 of 30 (bar 26).
+- The partition's latest sign-off (`runs/partition_grid.rst`) passed 24
+  checks, among them slack, ir (0.58%), mutants (30 of 30) and gatesim, and
+  failed routing, drc and lvs. All three come from the ECO stage, which
+  wrote its database after extraction had dropped the router's patches.
+  The stage is fixed (3d041f8); routing, drc and lvs on the partition
+  finished again with the fix had not completed when this was written.
+- The top has had one whole sign-off run (`runs/top_whole_run.rst`), against
+  the previous partition and its views without wire load. Its crossings
+  now pass; the scan setup miss, the slew misses and the gate-level runs
+  have fixes that have not been rerun. Its M4 spacing markers at spine
+  flip-flop pins have no known cause yet.
+- Skew over all flops of the first top was 151 ps against 100 ps. The
+  spine tree is now padded to the partition's measured register arrivals;
+  the rebuilt top's tree stage places spine and partition registers within
+  about 60 ps of each other, not yet measured flat.
+- Sign-off's drop analysis at the top loads each partition's whole current
+  at one node in its centre, which reads 4.37% there. Every other node drops
+  0.57% on VDD and 0.32% on VSS. The `ir` rows of the top are pending with a
+  `tool:` reason, and `make ir-top`, which judges the top grid without those
+  nodes, stands in for them.
+- The flat runs (`make flat-timing`, `make clock-report`) were made on the
+  first top and the previous partition only: setup -4.8 ps and hold -0.6 ps
+  inside that partition, +407.6 ps setup and +28.3 ps hold on the spine to
+  partition paths. The rebuilt levels have not been through them.
+- `make signoff` has not been run from a clean checkout.
+- The count of loaded drivers without parasitics in the flat sessions has
+  no bad case of its own yet.
+- Two tables, one in `doc/spec.rst` and one in `doc/interface.rst`, do not parse as
+  reStructuredText tables.
 - The partition is twice the 24,000 cells first estimated, which the
   specification explains (Structure).
