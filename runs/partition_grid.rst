@@ -65,6 +65,7 @@ mutants (30 of 30, 20 of 20 in control logic), gatesim, coverage, power
 All three come from the ECO stage, which wrote its database after
 extraction had removed the router's patches. Commit 3d041f8 copies the
 routed database instead. The partition was finished again from the same
-routed database with that fix, and routing, drc and lvs were started on
-it; their result is not part of this record. The run wrote its figures to
+routed database with that fix, and ``signoff --only routing,drc,lvs`` on it
+passed all three (6, 3 and 7 items). No whole run has been made on that
+database yet. The run wrote its figures to
 ``runs/signoff.csv`` with ``--record``.

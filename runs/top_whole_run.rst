@@ -88,8 +88,31 @@ padded. The clock report's annotation count also listed 396 drivers of
 unused SRAM outputs and buffers without loads; such drivers are now
 counted apart.
 
+Rebuilt top, through detailed routing
+=====================================
+
+The top was placed and routed again with the fixes above, against the
+partition of ``partition_grid.rst`` and its new views (flow of commit
+3d041f8, six threads on a shared machine). Tree stage 356 s, route stage
+3,130 s, 0 markers. The route stage's figures, on global routes::
+
+   Global route, repaired
+     SS  setup WNS      5.0 ps  TNS        0.0 ps   hold WNS      6.2 ps
+     FF  setup WNS    231.3 ps  TNS        0.0 ps   hold WNS      5.0 ps
+   tap spread                        2.3
+   spine registers                 464.0 to 539.0
+
+The partition's registers lie 266 to 312 ps below their taps at about
+202 ps, so the spine now falls among them, against 370 ps for the earliest
+spine register and 521 ps for the latest partition register on the first
+top. Hold buffers took 7.7% of the cell area at the tree stage.
+
+.. image:: pictures/xdb_bridge_route_rebuilt.png
+   :width: 400
+
 What was not run
 ================
 
-The top was not rebuilt and signed off again after these fixes within the
-run recorded here. Mutants were left out of this run.
+The rebuilt top has not been through the ECO stage, the finish stage or
+sign-off, and the flat runs were made on the first top only. Mutants were
+left out of the first top's sign-off run.

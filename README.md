@@ -11,10 +11,10 @@ capture. The design is **not signed off**: both levels have been routed to GDS a
 the partition has been through a whole `signoff` run, whose misses are listed
 under Open items.
 
-<img src="runs/pictures/xdb_bridge_route_first.png" width="300" alt="xdb_bridge routed">
+<img src="runs/pictures/xdb_bridge_route_rebuilt.png" width="300" alt="xdb_bridge routed">
 
-Top level after its first routing: four partition columns, mirrored in pairs
-about the spine, with the H-tree on M6 and M7 (run `runs/top_first_route.rst`).
+Top level after its rebuilt routing: four partition columns, mirrored in pairs
+about the spine, with the H-tree on M6 and M7 (run `runs/top_whole_run.rst`).
 
 ## Targets and results
 
@@ -26,14 +26,14 @@ derate, so they are estimates.
 |---|---|---|---|
 | Setup at SS, 1.0 GHz, partition | WNS >= 0 | +16.9 ps in the flow's extraction; sign-off slack passes in both modes at every corner | `runs/partition_grid.rst`, RTL a6a2150, flow 8eb5925 |
 | Hold at SS and FF, partition | >= 0 | +4.5 ps at FF in the flow's extraction; sign-off slack passes | same |
-| Setup and hold, top | >= 0 | flat run on the first top: only the old partition's own -4.8 ps setup and -0.6 ps hold; spine to partition paths +407.6 ps setup at SS, +28.3 ps hold at FF | `runs/top_whole_run.rst` |
+| Setup and hold, top | >= 0 | rebuilt top on global routes: setup +5.0 ps at SS, hold +5.0 ps at FF; flat run on the first top: only the old partition's own -4.8 ps setup and -0.6 ps hold; spine to partition paths +407.6 ps setup at SS, +28.3 ps hold at FF | `runs/top_whole_run.rst` |
 | Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) | bench workload |
 | Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) | bench workload |
 | Partition size | about 24,000 cells | 48,433 cells synthesized, `NUM_WINDOWS` = 4 | `runs/trial_placement.rst` |
 | Partition outline at 52% | column about 3:1 | 79.7 x 237.1 um, 3.00:1 | `runs/trial_placement.rst` |
 | Channels between partitions | <= 10 um | 8.05 to 8.14 um | `runs/trial_placement.rst` |
-| Tap spread at SS | <= 20 ps | 9.0 ps flat on the first top; 2.4 ps at the rebuilt top's tree stage | `runs/top_whole_run.rst` |
-| Skew over all flops | <= 100 ps | 151.0 ps flat on the first top, whose spine was balanced to views without wire load; the rebuilt top's tree stage places spine registers at 463 to 523 ps against partition registers at about 466 to 512 ps, not yet measured flat | `runs/top_whole_run.rst` |
+| Tap spread at SS | <= 20 ps | 9.0 ps flat on the first top; 2.3 ps on the rebuilt top's global routes | `runs/top_whole_run.rst` |
+| Skew over all flops | <= 100 ps | 151.0 ps flat on the first top, whose spine was balanced to views without wire load; the rebuilt top's global routes place spine registers at 464 to 539 ps against partition registers at about 468 to 514 ps, not yet measured flat | `runs/top_whole_run.rst` |
 | Insertion, root to any flop | <= 600 ps | 521.2 ps flat on the first top | `runs/top_whole_run.rst` |
 | Hold buffers | < 10% of cell area | top 7.7% at the rebuilt top's tree stage | `runs/top_whole_run.rst` |
 | SLVT share | <= 35% of cells | 0% | routed runs |
@@ -96,12 +96,13 @@ committed files.
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
 reason. The main ones:
 
-- The partition's latest sign-off (`runs/partition_grid.rst`) passed 24
-  checks, among them slack, ir (0.58%), mutants (30 of 30) and gatesim, and
-  failed routing, drc and lvs. All three come from the ECO stage, which
+- The partition's latest whole sign-off (`runs/partition_grid.rst`) passed
+  24 checks, among them slack, ir (0.58%), mutants (30 of 30) and gatesim,
+  and failed routing, drc and lvs. All three came from the ECO stage, which
   wrote its database after extraction had dropped the router's patches.
-  The stage is fixed (3d041f8); routing, drc and lvs on the partition
-  finished again with the fix had not completed when this was written.
+  With the stage fixed (3d041f8), routing, drc and lvs pass on the
+  partition finished again, but no whole run has been made on it, so the
+  partition is not signed off.
 - The top has had one whole sign-off run (`runs/top_whole_run.rst`), against
   the previous partition and its views without wire load. Its crossings
   now pass; the scan setup miss, the slew misses and the gate-level runs
@@ -109,8 +110,9 @@ reason. The main ones:
   flip-flop pins have no known cause yet.
 - Skew over all flops of the first top was 151 ps against 100 ps. The
   spine tree is now padded to the partition's measured register arrivals;
-  the rebuilt top's tree stage places spine and partition registers within
-  about 60 ps of each other, not yet measured flat.
+  the rebuilt top, routed with 0 markers, places spine registers at 464 to
+  539 ps against partition registers at about 468 to 514 ps on global
+  routes. It has not been finished, signed off or measured flat.
 - Sign-off's drop analysis at the top loads each partition's whole current
   at one node in its centre, which reads 4.37% there. Every other node drops
   0.57% on VDD and 0.32% on VSS. The `ir` rows of the top are pending with a
