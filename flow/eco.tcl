@@ -92,6 +92,8 @@ if {$worst >= $target} {
   puts $handle "\nNo repair: worst slack $worst ps"
   close $handle
   file copy -force $out/5_route.odb $out/5_2_eco.odb
+  # The copy keeps the source's date, which make would take as stale
+  file mtime $out/5_2_eco.odb [clock seconds]
   exit
 }
 

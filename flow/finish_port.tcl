@@ -85,6 +85,10 @@ exec klayout -zz \
   -rd tech_file=$out/klayout.lyt \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
+# The grid's via cells get the block's name, so that the top's merge
+# does not join them with the top's own vias of the same name
+exec $::env(PYTHON_EXE) flow/gds_prefix.py $out/6_final.gds xdb_port_ >@ stdout 2>@ stderr
+
 # ---------------------------------------------------------------
 # Picture
 # ---------------------------------------------------------------
