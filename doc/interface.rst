@@ -369,19 +369,19 @@ more, and targets 8 to 15, take a launch slot and change nothing.
 
 .. table:: Table targets
 
-   ======  ==================  =======  ==============================================
-   Target  Table               Index    Data
-   ======  ==================  =======  ==============================================
-   0       ingress ID map      bus      bit 31 valid, bits 15:8 domain, bits 7:0 bus
-   1       egress ID map       bus      bit 31 valid, bits 15:8 domain, bits 7:0 bus
-   2       address translation entry    bits 63:12 offset, bit 11 valid, bits 7:0 domain
-   3       window base         window   bits 63:0 base address, bits 11:0 ignored
-   4       window limit        window   bits 63:0 last address, bits 11:0 ignored
-   5       window control      window   bit 8 enable, bits 5:0 index shift
-   6       port control        none     bit 0 enable, bits 15:8 port domain,
-                                        bits 47:24 timeout period in cycles
-   7       tag release         none     bit 0 ingress tags, bit 1 egress tags
-   ======  ==================  =======  ==============================================
+   ======  =========================  =======  ==============================================
+   Target  Table                      Index    Data
+   ======  =========================  =======  ==============================================
+   0       ingress ID map             bus      bit 31 valid, bits 15:8 domain, bits 7:0 bus
+   1       egress ID map              bus      bit 31 valid, bits 15:8 domain, bits 7:0 bus
+   2       address translation entry  entry    bits 63:12 offset, bit 11 valid, bits 7:0 domain
+   3       window base                window   bits 63:0 base address, bits 11:0 ignored
+   4       window limit               window   bits 63:0 last address, bits 11:0 ignored
+   5       window control             window   bit 8 enable, bits 5:0 index shift
+   6       port control               none     bit 0 enable, bits 15:8 port domain,
+                                               bits 47:24 timeout period in cycles
+   7       tag release                none     bit 0 ingress tags, bit 1 egress tags
+   ======  =========================  =======  ==============================================
 
 The windows are checked against bits 63:12 of the address. A window matches
 when it is enabled and ``base[63:12] <= address[63:12] <= limit[63:12]``.

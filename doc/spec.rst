@@ -555,15 +555,15 @@ M7.
 
 .. table:: Top outline
 
-   ==================================  ===================
-   Item                                Value
-   ==================================  ===================
-   spine cells                         2,467 um2
-   spine column at 52%                 20.1 um
-   channels between columns            8.05 to 8.14 um
-   edge bands of rows, south and north 2.7 um
-   die                                 377.9 x 243.5 um
-   ==================================  ===================
+   ===================================  ================
+   Item                                 Value
+   ===================================  ================
+   spine cells                          2,467 um2
+   spine column at 52%                  20.1 um
+   channels between columns             8.05 to 8.14 um
+   edge bands of rows, south and north  2.7 um
+   die                                  377.9 x 243.5 um
+   ===================================  ================
 
 The channels hold the H-tree's tap buffers and the hold buffers of the
 spine-to-partition paths. Partition origins lie on a 0.144 um grid, and the

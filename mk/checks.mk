@@ -184,6 +184,14 @@ test-checks: $(AREA_CASE_DB)
 	$(call expect_failure,flat-timing,\
 	  $(late_clock_session) CORNER=FF FLAT_OUT=$(CASES)/flat sta -no_init -exit scripts/flat_timing.tcl,\
 	  ^FLAT FAIL func FF: hold .* top into u_part0)
+	@mkdir -p $(CASES)
+	awk '/^\*D_NET (to_part|launch_qn) /{skip=1} !skip{print} /^\*END/{skip=0}' $(LATE_CLOCK)_top.spef \
+	  > $(CASES)/two_nets_missing_top.spef
+	$(call expect_failure,flat-annotation,\
+	  $(late_clock_session) CORNER=SS FLAT_OUT=$(CASES)/annotation \
+	    FLAT_SPEFS="top=$(CASES)/two_nets_missing_top.spef u_part0=$(LATE_CLOCK)_part.spef" \
+	    sta -no_init -exit scripts/flat_timing.tcl,\
+	  ^FLAT FAIL func SS: 2 drivers without full parasitics)
 	$(call expect_failure,clock-report,\
 	  $(late_clock_session) CORNER=SS FLAT_OUT=$(CASES)/clock CLOCK_TAPS="tap_west/Y u_part0/clk" \
 	    sta -no_init -exit scripts/clock_report.tcl,\

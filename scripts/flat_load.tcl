@@ -107,7 +107,10 @@ if {[llength $sram_cells]} {
 # ---------------------------------------------------------------
 # Every net with a load must carry extracted parasitics. Extraction
 # writes none for a net that nothing reads (an unused SRAM output, a
-# buffer left without loads), so those drivers are listed apart.
+# buffer left without loads), so those drivers are listed apart. The
+# report lists unannotated drivers, then partially annotated drivers,
+# each followed by its unannotated loads at a deeper indent: a partial
+# driver counts as a loaded driver without parasitics.
 set annotation $out/annotation.txt
 report_parasitic_annotation -report_unannotated > $annotation
 set handle [open $annotation r]
@@ -116,11 +119,20 @@ close $handle
 if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
   flat_fail "no driver count in $annotation"
 }
+if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  flat_fail "no partial driver count in $annotation"
+}
 set unannotated 0
 set unloaded    0
+set drivers     0
 foreach line [split $text "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
+  if {![regexp {^ (\S.*)$} $line]} {
+    if {[regexp {^  +\S} $line]} continue
+    flat_fail "unparsed line in $annotation: $line"
+  }
+  incr drivers
   set pin [get_pins -quiet $name]
   if {![llength $pin]} {
     set pin [get_ports -quiet $name]
@@ -144,8 +156,8 @@ foreach line [split $text "\n"] {
     incr unloaded
   }
 }
-if {$unannotated + $unloaded < $listed} {
-  flat_fail "$annotation lists fewer drivers than its count of $listed"
+if {$drivers != $listed + $partial} {
+  flat_fail "$annotation lists $drivers drivers against its counts of $listed and $partial"
 }
 set handle [open $annotation a]
 puts $handle "$unloaded of them drive no load, $unannotated loaded drivers lack parasitics"
