@@ -284,10 +284,14 @@ test-floorplan-check: $(PORT)/3_place.odb
 # The partition is signed off first, since the top's level check needs its
 # verdict. The own checks read the final netlists and parasitics that
 # sign-off writes.
+# Each part runs even when an earlier one failed; the target fails if any
+# part failed.
 signoff: finish-port abstract-port finish-bridge
-	signoff run signoff/xdb_port.toml -j 8 --out build/signoff/xdb_port
-	signoff run signoff/xdb_bridge.toml -j 8 --out build/signoff/xdb_bridge
-	$(MAKE) xstate scan-shift flat-timing clock-report area-report
+	@status=0; \
+	signoff run signoff/xdb_port.toml -j 8 --out build/signoff/xdb_port || status=1; \
+	signoff run signoff/xdb_bridge.toml -j 8 --out build/signoff/xdb_bridge || status=1; \
+	$(MAKE) -k xstate scan-shift flat-timing clock-report area-report ir-top || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------
 # Hand-off views
