@@ -66,6 +66,40 @@ All three come from the ECO stage, which wrote its database after
 extraction had removed the router's patches. Commit 3d041f8 copies the
 routed database instead. The partition was finished again from the same
 routed database with that fix, and ``signoff --only routing,drc,lvs`` on it
-passed all three (6, 3 and 7 items). No whole run has been made on that
-database yet. The run wrote its figures to
+passed all three (6, 3 and 7 items). The run wrote its figures to
 ``runs/signoff.csv`` with ``--record``.
+
+Whole run on the re-finished database
+=====================================
+
+The same routed database, through the ECO stage of commit 3d041f8 (a copy,
+nothing to repair), finished again with the GDS via cells named after the
+block (commit 7b8e004), views written again (the three Liberty views came
+out byte for byte as before). Then ``signoff run signoff/xdb_port.toml -j 8
+--record`` at commit 6efb840, 2,862 s::
+
+   SIGNOFF PASS xdb_port: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. table:: Sign-off figures, xdb_port
+
+   ==============================  ==============================
+   Figure                          Value
+   ==============================  ==============================
+   die                             82.08 x 244.08 um, 20,034 um2
+   core                            81.0 x 243.0 um, 19,683 um2
+   utilisation                     60.6%
+   cells placed, logic cells       73,065, 51,293
+   setup slack, SS, func and scan  +16.9 ps, +8,532 ps
+   hold slack, FF, func and scan   +6.3 ps, +6.3 ps
+   clock skew, latency at SS       39.8 ps, 306.9 ps
+   port skew                       20.8 ps
+   power, TT                       53.8 mW (36.5 mW in SRAMs)
+   IR drop                         0.58% (4.06 mV)
+   lines, branches                 99.7%, 98.7%
+   mutants, control mutants        100%, 100%
+   router markers, drc markers     0, 0
+   ==============================  ==============================
+
+The figures equal those of the first run, and ``runs/signoff.csv`` did not
+change.
