@@ -14,6 +14,8 @@ OPENROAD := openroad -no_init -exit
 YOSYS    := yosys
 PORT     := build/xdb_port
 BRIDGE   := build/xdb_bridge
+# The top's ECO routes every signal wire again: eight threads pinned
+BRIDGE_ECO_THREADS := 8
 
 .PHONY: all model signoff handoff ci ci-signoff ci-early ci-flow test-floorplan-check FORCE \
         synth-port floorplan-port pdn-port place-port cts-port route-port eco-port finish-port abstract-port \
@@ -225,7 +227,7 @@ $(BRIDGE)/stamps/eco.sha: $(BRIDGE)/5_route.odb FORCE
 	$(call hash,$(BRIDGE)/5_route.odb $(BRIDGE_VIEWS) $(BRIDGE_SDC) flow/eco.tcl)
 
 $(BRIDGE)/5_2_eco.odb: $(BRIDGE)/stamps/eco.sha
-	$(call run,xdb_bridge,5_2_eco,LEVEL=xdb_bridge $(OPENROAD) flow/eco.tcl)
+	$(call run,xdb_bridge,5_2_eco,LEVEL=xdb_bridge THREADS=$(BRIDGE_ECO_THREADS) $(OPENROAD) flow/eco.tcl)
 
 # The merged GDS needs the routed partition's own
 $(BRIDGE)/stamps/finish.sha: $(BRIDGE)/5_2_eco.odb FORCE

@@ -82,12 +82,23 @@ lassign [slack_summary $report "Routed"] ss_setup - ss_hold - ff_setup - ff_hold
 tee -quiet -append -file $report "report_checks -path_delay max -scenes SS -group_path_count 3 -digits 1"
 tee -quiet -append -file $report "report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1"
 
+# Pins over the Liberty slew and capacitance limits, at either corner
+proc electrical_summary {report title} {
+  set slew [sta::max_slew_violation_count]
+  set cap  [sta::max_capacitance_violation_count]
+  set handle [open $report a]
+  puts $handle "\n$title: $slew pins over their slew limit, $cap over their capacitance limit"
+  close $handle
+  return [expr {$slew + $cap}]
+}
+set electrical [electrical_summary $report "Routed"]
+
 # The ECO aims 3 ps past zero, since sign-off's extraction is not this one
 set target 3.0
 set worst [tcl::mathfunc::min $ss_setup $ss_hold $ff_setup $ff_hold]
 # Extraction drops the router's patches from the database, so the
 # routed database is copied, never written from this session
-if {$worst >= $target} {
+if {$worst >= $target && $electrical == 0} {
   set handle [open $report a]
   puts $handle "\nNo repair: worst slack $worst ps"
   close $handle
@@ -109,6 +120,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Slew and capacitance first, with a margin for sign-off's extraction: a
+# spine broadcast net over the four partitions reached 383 ps against
+# 320 ps at SS after routing
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $target -repair_tns 100 -max_passes 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $target -max_buffer_percent 2
@@ -162,6 +177,7 @@ write_db $out/5_2_eco.odb
 
 extract $out
 slack_summary $report "After ECO"
+electrical_summary $report "After ECO"
 tee -quiet -append -file $report "report_checks -path_delay max -scenes SS -group_path_count 3 -digits 1"
 tee -quiet -append -file $report "report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1"
 set handle [open $report a]

@@ -21,7 +21,7 @@ PARTITIONS     := u_port0 u_port1 u_port2 u_port3
 CLOCK_TAPS     ?= u_port*/clk htree_tap*/Y
 FLAT_CLOCKS    ?= propagated
 
-.PHONY: ir-top xstate scan-shift scan-shift-port scan-shift-bridge flat-timing clock-report \
+.PHONY: ir-top drc-nested xstate scan-shift scan-shift-port scan-shift-bridge flat-timing clock-report \
         area-report placed-views scan-shift-placed flat-timing-placed \
         area-report-placed test-checks
 
@@ -117,6 +117,18 @@ ir-top:
 	  || { echo "IR FAIL: no verdict, see $(CHECKS)/ir/ir_top.log"; exit 1; }; exit $$status
 
 # ---------------------------------------------------------------
+# Sign-off's top DRC leaves the SRAMs inside the partitions empty, while
+# the partition's own run takes them as their LEF pins. The M4.W.3
+# markers of the top must all lie on those SRAMs.
+SRAM_LEFS = $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeregfile_128x64, \
+  --macro-lef $(macro)=$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+drc_nested = python3 scripts/drc_nested_blackbox.py --top-def $(BRIDGE_OUT)/layout/final.def \
+  --block-def build/xdb_port/6_final.def --block xdb_port --rule M4.W.3 $(SRAM_LEFS)
+
+drc-nested:
+	$(drc_nested) --violations $(BRIDGE_OUT)/drc/violations.txt
+
+# ---------------------------------------------------------------
 # Trial runs on the placed databases
 # ---------------------------------------------------------------
 # Netlists and estimated parasitics from 3_place.odb. Figures from
@@ -201,6 +213,9 @@ test-checks: $(AREA_CASE_DB)
 	    IR_PARTITION_MW=$(IR_PARTITION_MW) IR_ACTIVITY=0.2 LIB_DIR=$(CHECK_LIBS) \
 	    openroad -no_init -exit scripts/ir_top.tcl,\
 	  ^IR FAIL: VDD drop)
+	$(call expect_failure,drc-nested,\
+	  $(drc_nested) --violations tests/cases/drc/marker_on_spine.txt,\
+	  ^NESTED FAIL: 1 of 2 M4.W.3 markers lie outside)
 	$(call expect_failure,area-report,\
 	  AREA_DB=$(AREA_CASE_DB) AREA_CASE=tests/cases/area/half_slvt.tcl \
 	    AREA_OUT=$(CASES)/area.txt openroad -no_init -exit scripts/area_report.tcl,\
