@@ -30,7 +30,46 @@ With HB4xp67 the repair met the whole 16 ps margin with 41% fewer cells
 and 18% less area; with BUFx2 it stopped short of the margin (RSZ-0064,
 +12.2 ps). Both runs gave these figures twice.
 
-The signed-off layouts were built without the HB cells, so the partition
-misses the hold-buffer target by 0.82 points of cell area. Freeing the HB
-cells, and ordering each chain by its clock leaf so that shift paths see
-less skew, are the next partition run's changes.
+The signed-off partition of ``partition_grid.rst`` was built without the
+HB cells, so it misses the hold-buffer target by 0.82 points of cell area.
+
+Partition with the HB cells from a clean checkout
+=================================================
+
+``make signoff`` from a clean checkout of commit 20bbdde stopped in the
+partition's routing stage::
+
+   [ERROR GRT-0232] Routing congestion too high.
+
+at the incremental global route after the routing stage's hold repair. Its
+placement had come out one mirrored cell apart from the signed-off build's
+(optimize_mirroring, 23,798 against 23,799 instances, at four threads in
+both), and the two builds parted from there; the repair then added hold
+buffers past what the global router could fit.
+
+With the HB cells freed in the tree and routing stages (commit 1845562,
+the same change applied in that checkout), the partition was built again
+from its tree stage, six threads::
+
+   4_cts 138 s, 5_route 2069 s, 5_2_eco 130 s, 6_finish 26 s
+   Routed
+     SS  setup WNS     13.4 ps  TNS        0.0 ps   hold WNS      6.1 ps
+     FF  setup WNS    208.4 ps  TNS        0.0 ps   hold WNS      3.2 ps
+   No repair: worst slack 3.23 ps
+   Detailed route: 0 markers
+
+.. table:: Hold cells, area report (``scripts/area_report.tcl``)
+
+   ============================  ==============  ==============
+   Figure                        signed-off      HB cells
+   ============================  ==============  ==============
+   standard cells                73,065          67,235
+   standard cell area            9,867.4 um2     9,699.6 um2
+   hold cells                    14,650          8,820
+   hold cells, share of area     10.82%          9.28%
+   utilization                   60.1%           59.3%
+   routing stage                 3,485 s         2,069 s
+   ============================  ==============  ==============
+
+Routing took 41% less time, on a machine shared in both runs. This partition is the one that the committed
+flow builds; its sign-off is recorded in ``top_rebuilt.rst``.
