@@ -292,7 +292,7 @@ signoff: finish-port abstract-port finish-bridge
 	@status=0; \
 	signoff run signoff/xdb_port.toml -j 8 --out build/signoff/xdb_port || status=1; \
 	signoff run signoff/xdb_bridge.toml -j 8 --out build/signoff/xdb_bridge || status=1; \
-	$(MAKE) -k xstate scan-shift flat-timing clock-report area-report ir-top || status=1; \
+	$(MAKE) -k xstate scan-shift flat-timing clock-report area-report ir-top drc-nested || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------

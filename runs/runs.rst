@@ -23,4 +23,6 @@ at the worst corner with the number of failing endpoints in the record.
    2026-12-24  xdb_port    a6a2150     route, grid  +16.9    0        +6.3 (FF)   0         15k    9,867 um2   ``partition_grid.rst``
    2026-12-24  xdb_bridge  a6a2150     route, GRT   +5.0     0        +5.0 (FF)   0         n/a    n/a         ``top_whole_run.rst``
    2026-12-24  xdb_port    a6a2150     sign-off     +16.9    0        +6.3 (FF)   0         0      9,867 um2   ``partition_grid.rst``
+   2026-12-24  xdb_bridge  a6a2150     sign-off     +9.0     0        +6.2 (SS)   0         1,076  3,094 um2   ``top_rebuilt.rst``
+   2026-12-24  xdb_port    a6a2150     HB, clean    +13.4    0        +7.9 (FF)   0         0      9,700 um2   ``hold_cells.rst``
    ==========  ==========  ==========  ===========  =======  =======  ==========  ========  =====  ==========  =============================

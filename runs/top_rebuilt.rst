@@ -1,0 +1,140 @@
+==========================================
+The rebuilt top through ECO and sign-off
+==========================================
+
+``xdb_bridge`` from RTL commit a6a2150, placed again against the signed-off
+partition's views (``partition_grid.rst``), whose Liberty views carry
+extracted parasitics, with the spine tree padded to the partition's
+register arrivals. Four threads up to routing, flow of commit 2f1801c with
+the slew repair of 3cb2bb8.
+
+.. table:: Stage run times, seconds
+
+   ========  =====  =====  =====  =====  ======  =========  =========  ======
+   Stage     fp     pdn    place  cts    route   eco (1st)  eco (2nd)  finish
+   ========  =====  =====  =====  =====  ======  =========  =========  ======
+   seconds   8      40     249    356    3,130   4,671      2,526      33
+   ========  =====  =====  =====  =====  ======  =========  =========  ======
+
+The first ECO ran at four threads and the second at eight, both on a
+machine shared with sign-off runs and a clean-checkout build, and most of
+each went into routing every signal wire again.
+
+Tree and global routing
+=======================
+
+Global route, SS, clk (ps)::
+
+   htree_tap_port0/Y               203.7
+   htree_tap_port1/Y               201.8
+   htree_tap_port2/Y               203.4
+   htree_tap_port3/Y               202.0
+   htree_tap_spine0/Y              201.4
+   htree_tap_spine1/Y              201.7
+   tap spread                        2.3
+   spine registers                 464.0 to 539.0
+
+After repair at global routing: setup +5.0 ps at SS, hold +5.0 ps at FF.
+Detailed routing ended with 0 markers.
+
+First ECO
+=========
+
+``flow/eco.tcl`` (commit 3d041f8) on the routed top::
+
+   Routed
+     SS  setup WNS    -17.6 ps  TNS      -22.2 ps   hold WNS     -1.7 ps
+     FF  setup WNS    219.0 ps  TNS        0.0 ps   hold WNS      3.9 ps
+   Repair: 4 cells new or resized, 28473 nets routed again
+   After ECO
+     SS  setup WNS      8.0 ps  TNS        0.0 ps   hold WNS      7.6 ps
+     FF  setup WNS    219.8 ps  TNS        0.0 ps   hold WNS      6.0 ps
+   Detailed route: 0 markers
+
+The setup misses were the core reset synchroniser's output to three clock
+gates' enables of port 0's event counters.
+
+Whole sign-off on the first ECO
+===============================
+
+``signoff run signoff/xdb_bridge.toml -j 8 --record``, flow commit
+770525c, 3,416 s::
+
+   SIGNOFF FAIL xdb_bridge (not signed off): 22 passed; failed: gatesim,
+   crossings, drc, slack, levels; open: ir, electrical
+
+gatesim, crossings, slack and levels failed only on their pending rows,
+under which nothing failed any more: the fixes of the first whole run
+(reset before the clocks in the bench, the crossing entries, the scan-mode
+crossing bound, the partition's passing run) hold. The M4.S.1 markers of
+the first run are gone: they came from the merge of the top's GDS with the
+partition's, which joined two different vias named VIA45_1_2_58_58 into
+one cell, so the partition's taller M4 enclosure landed on every spine
+via. The partition's via cells now carry its name (commit 7b8e004).
+
+What was left::
+
+   fail slew/func/SS: 1 pins over; worst _17796_/Y 0.3835 ns (at most 0.32)
+   fail rule/M4.W.3: 1076 of 'M4 vertical width may not be an even
+        integer multiple of its minimum width'
+   fail drop/VDD: 4.3743 % (at most 0.8), 30.6 mV at u_port0
+
+The slew pin drives ``cfg_target[2]`` to all four partitions from one
+inverter. The ECO stage now repairs slew and capacitance as well as timing.
+
+The 1,076 M4.W.3 markers all lie on the partitions' SRAMs (``make
+drc-nested``): each is the 0.096 um tall M4 enclosure of a grid via onto an
+SRAM's M4 supply bar. The SRAMs have no layout. The partition's own run
+takes them as their LEF pins, so the enclosures merge with the bars, and
+its drc passes; at the top the SRAMs stay empty cells inside the
+partition's GDS. This stands as a ``tool:`` row.
+
+.. table:: Figures of the first run
+
+   ==============================  ==============================
+   Figure                          Value
+   ==============================  ==============================
+   die                             386.658 x 250.56 um, 96,881 um2
+   core                            385.56 x 249.48 um, 96,190 um2
+   utilisation (macros included)   86.8%
+   setup slack, SS, func           +8.0 ps
+   hold slack, FF, func and scan   +6.0 ps
+   clock skew, latency at SS       59.7 ps, 416.7 ps
+   power, TT                       217.9 mW
+   mutants, control mutants        93.3%, 95.0%
+   lines, branches                 99.7%, 99.1%
+   router markers                  0
+   ==============================  ==============================
+
+Second ECO
+==========
+
+``flow/eco.tcl`` of commit 661a4b7 counts the pins over their slew and
+capacitance limits as well, repairs them with ``repair_design`` (15% slew
+and 10% capacitance margin) ahead of the timing repair, and ran at eight
+threads from the same routed database::
+
+   Routed: 1 pins over their slew limit, 0 over their capacitance limit
+   Repair: 12 cells new or resized, 28466 nets routed again
+   After ECO
+     SS  setup WNS      9.0 ps  TNS        0.0 ps   hold WNS      6.2 ps
+     FF  setup WNS    219.4 ps  TNS        0.0 ps   hold WNS      6.6 ps
+   After ECO: 0 pins over their slew limit, 0 over their capacitance limit
+   Detailed route: 0 markers
+
+Whole sign-off on the second ECO
+================================
+
+``signoff run signoff/xdb_bridge.toml -j 8 --record``, commit 661a4b7,
+3,459 s::
+
+   SIGNOFF FAIL xdb_bridge (not signed off): 26 passed; failed: electrical;
+   open: ir, drc
+
+electrical failed only on its pending row, under which nothing failed:
+the slew pin is mended. The row was removed (commit d2af2d4). ir and drc
+are the two ``tool:`` rows. Setup slack +9.0 ps at SS, hold slack +6.2 ps
+(SS) and +6.6 ps (FF), clock skew 59.6 ps, port skew 31.3 ps, latency
+416.7 ps at SS, power 217.9 mW, mutants 93.3% (95.0% in control logic),
+1,076 M4.W.3 markers (all on the partitions' SRAMs), 0 router markers. The
+run wrote its figures to ``runs/signoff.csv``.

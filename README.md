@@ -7,14 +7,15 @@ the south edge, maps requester IDs and addresses into the fabric's global
 space, prepends a fabric header and sends them north to the crossbar, and maps
 the return traffic back. A spine (`xdb_spine`) between the partitions holds the
 APB3 slave, the table-write broadcast, the event counters and the first-error
-capture. The design is **not signed off**: both levels have been routed to GDS and
-the partition has been through a whole `signoff` run, whose misses are listed
-under Open items.
+capture. The partition is signed off (SIGNOFF PASS); the top is **not signed
+off**: its last whole `signoff` run leaves two checks open on `tool:` rows
+(see Open items).
 
 <img src="runs/pictures/xdb_bridge_route_rebuilt.png" width="300" alt="xdb_bridge routed">
 
-Top level after its rebuilt routing: four partition columns, mirrored in pairs
-about the spine, with the H-tree on M6 and M7 (run `runs/top_whole_run.rst`).
+Top level after its rebuilt routing, before the ECO stage: four partition
+columns, mirrored in pairs about the spine, with the H-tree on M6 and M7 (run
+`runs/top_rebuilt.rst`).
 
 ## Targets and results
 
@@ -24,22 +25,35 @@ derate, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, partition | WNS >= 0 | +16.9 ps in the flow's extraction; sign-off slack passes in both modes at every corner | `runs/partition_grid.rst`, RTL a6a2150, flow 8eb5925 |
-| Hold at SS and FF, partition | >= 0 | +4.5 ps at FF in the flow's extraction; sign-off slack passes | same |
-| Setup and hold, top | >= 0 | rebuilt top on global routes: setup +5.0 ps at SS, hold +5.0 ps at FF; flat run on the first top: only the old partition's own -4.8 ps setup and -0.6 ps hold; spine to partition paths +407.6 ps setup at SS, +28.3 ps hold at FF | `runs/top_whole_run.rst` |
+| Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +16.9 ps; +13.4 ps with the HB cells | `runs/partition_grid.rst`, `runs/hold_cells.rst` |
+| Hold at SS and FF, partition | >= 0 | sign-off +6.3 ps at FF; +7.9 ps with the HB cells | same |
+| Setup and hold, top | >= 0 | sign-off +9.0 ps setup at SS, hold +6.2 ps at SS and +6.6 ps at FF | `runs/top_rebuilt.rst`, commit 661a4b7 |
+| Setup and hold, flat over both levels | >= 0 | see the flat-run table below | `runs/top_rebuilt.rst` |
 | Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) | bench workload |
 | Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) | bench workload |
-| Partition size | about 24,000 cells | 48,433 cells synthesized, `NUM_WINDOWS` = 4 | `runs/trial_placement.rst` |
-| Partition outline at 52% | column about 3:1 | 79.7 x 237.1 um, 3.00:1 | `runs/trial_placement.rst` |
+| Partition size | about 24,000 cells | 51,293 logic cells at sign-off, `NUM_WINDOWS` = 4 | `runs/partition_grid.rst` |
+| Partition outline | column about 3:1 | die 82.08 x 244.08 um (20,034 um2), core 81.0 x 243.0 um (19,683 um2), 3.00:1 | `runs/partition_grid.rst` |
+| Top outline | | die 386.658 x 250.56 um (96,881 um2), core 385.56 x 249.48 um (96,190 um2) | `runs/top_rebuilt.rst` |
 | Channels between partitions | <= 10 um | 8.05 to 8.14 um | `runs/trial_placement.rst` |
-| Tap spread at SS | <= 20 ps | 9.0 ps flat on the first top; 2.3 ps on the rebuilt top's global routes | `runs/top_whole_run.rst` |
-| Skew over all flops | <= 100 ps | 151.0 ps flat on the first top, whose spine was balanced to views without wire load; the rebuilt top's global routes place spine registers at 464 to 539 ps against partition registers at about 468 to 514 ps, not yet measured flat | `runs/top_whole_run.rst` |
-| Insertion, root to any flop | <= 600 ps | 521.2 ps flat on the first top | `runs/top_whole_run.rst` |
-| Hold buffers | < 10% of cell area | top 7.7% at the rebuilt top's tree stage | `runs/top_whole_run.rst` |
-| SLVT share | <= 35% of cells | 0% | routed runs |
-| Static IR drop | 1.2% partition, 0.8% top | see Open items | `runs/partition_grid.rst`, `runs/top_whole_run.rst` |
-| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | bench |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; partition 30 of 30 and 20 of 20 | bench of 46b3d83 |
+| Tap spread at SS | <= 20 ps | 14.1 ps flat | `make clock-report`, `runs/top_rebuilt.rst` |
+| Skew over all flops | <= 100 ps | 74.8 ps flat at SS | same |
+| Insertion, root to any flop | <= 600 ps | 490.9 ps flat at SS | same |
+| Hold buffers | < 10% of cell area | top 7.83%; partition 10.82% (**missed**), 9.28% with the HB cells | `make area-report`, `runs/hold_cells.rst` |
+| SLVT share | <= 35% of cells | top 0.06%, partition 0.02% | `make area-report` |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.58% at sign-off; top 0.57% VDD and 0.31% VSS by `make ir-top` (sign-off's figure is a `tool:` row) | `runs/partition_grid.rst`, `runs/top_rebuilt.rst` |
+| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | top sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; partition 30 of 30 and 20 of 20 | sign-off runs |
+
+The flat runs (`make flat-timing`) read both levels' final netlists and
+sign-off's extracted parasitics of the top's second ECO and the signed-off
+partition:
+
+| Mode | Corner | Setup WNS | Hold WNS |
+|---|---|---|---|
+| func | SS | +9.0 ps | +6.2 ps |
+| func | TT | +160.9 ps | +8.4 ps |
+| func | FF | +223.0 ps | +6.3 ps |
+| scan | SS | +5,291.4 ps | +6.2 ps |
 
 RTL freeze: the RTL is frozen at commit a6a2150. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -81,51 +95,54 @@ places `xdb_port` and holds it to the floorplan check, and runs
 | Target | Result |
 |---|---|
 | `make all` | both levels through placement, and the partition abstract |
+| `make signoff` | both levels to GDS, both sign-off runs, then every own check on their results |
 | `make model` | both Murphi models (outside CI) |
 | `make xstate` | four-state reset simulation in Icarus |
 | `make scan-shift`, `flat-timing`, `clock-report`, `area-report` | own checks on the final layout |
 | `make ir-top` | drop of the top's own grid, which stands in for sign-off's `ir` at the top (see Open items) |
-| `make eco-port`, `make eco-bridge` | timing ECO on the routed database, a copy when nothing needs repair |
+| `make drc-nested` | the top's M4.W.3 markers against the partitions' SRAM footprints, which stands in for sign-off's `drc` at the top (see Open items) |
+| `make eco-port`, `make eco-bridge` | timing, slew and capacitance ECO on the routed database, a copy when nothing needs repair |
 | `make test-checks`, `make test-floorplan-check` | each own check on its bad input, expected to fail |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files.
+committed files, though two builds at the same thread counts can part (see
+Open items).
 
 ## Open items
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
-reason. The main ones:
+reason. Status at the last landing:
 
-- The partition's latest whole sign-off (`runs/partition_grid.rst`) passed
-  24 checks, among them slack, ir (0.58%), mutants (30 of 30) and gatesim,
-  and failed routing, drc and lvs. All three came from the ECO stage, which
-  wrote its database after extraction had dropped the router's patches.
-  With the stage fixed (3d041f8), routing, drc and lvs pass on the
-  partition finished again, but no whole run has been made on it, so the
-  partition is not signed off.
-- The top has had one whole sign-off run (`runs/top_whole_run.rst`), against
-  the previous partition and its views without wire load. Its crossings
-  now pass; the scan setup miss, the slew misses and the gate-level runs
-  have fixes that have not been rerun. Its M4 spacing markers at spine
-  flip-flop pins have no known cause yet.
-- Skew over all flops of the first top was 151 ps against 100 ps. The
-  spine tree is now padded to the partition's measured register arrivals;
-  the rebuilt top, routed with 0 markers, places spine registers at 464 to
-  539 ps against partition registers at about 468 to 514 ps on global
-  routes. It has not been finished, signed off or measured flat.
-- Sign-off's drop analysis at the top loads each partition's whole current
-  at one node in its centre, which reads 4.37% there. Every other node drops
-  0.57% on VDD and 0.32% on VSS. The `ir` rows of the top are pending with a
-  `tool:` reason, and `make ir-top`, which judges the top grid without those
-  nodes, stands in for them.
-- The flat runs (`make flat-timing`, `make clock-report`) were made on the
-  first top and the previous partition only: setup -4.8 ps and hold -0.6 ps
-  inside that partition, +407.6 ps setup and +28.3 ps hold on the spine to
-  partition paths. The rebuilt levels have not been through them.
-- `make signoff` has not been run from a clean checkout.
-- The count of loaded drivers without parasitics in the flat sessions has
-  no bad case of its own yet.
-- Two tables, one in `doc/spec.rst` and one in `doc/interface.rst`, do not parse as
-  reStructuredText tables.
+- **Partition.** The layout under the top (flow of commit 2f1801c, GDS via
+  cells renamed in 7b8e004) passed a whole run: SIGNOFF PASS, 27 checks
+  (`runs/partition_grid.rst`). Its hold buffers take 10.82% of the cell
+  area, over the 10% target (`make area-report` fails on it).
+- **Partition, committed flow.** The flow now repairs hold with the HB delay
+  cells (commit 1845562). From a clean checkout that partition routed with
+  0 markers, 9.28% hold cells, and passed a whole run: SIGNOFF PASS, 26
+  checks, with lock not applicable there, since that checkout had no lock
+  folder beside it (`runs/hold_cells.rst`). The top has not yet been built
+  on it, so `make` from a clean checkout gives a partition other than the
+  one under the signed-off top's sign-off run.
+- **Top.** The rebuilt top's whole runs (`runs/top_rebuilt.rst`): every
+  check passes but two, which stand as `tool:` rows:
+  - `ir`: sign-off's drop analysis loads each partition's whole current at
+    one node in its centre, which reads 4.37% there. Every other node drops
+    0.57% on VDD and 0.31% on VSS. `make ir-top`, which judges the top grid
+    without those nodes, stands in.
+  - `drc` M4.W.3: 1,076 markers, each the M4 enclosure of a partition grid
+    via onto an SRAM's M4 supply bar. The SRAMs have no layout; the
+    partition's own run takes them as their LEF pins and passes, while the
+    top's leaves them empty inside the partition's GDS. `make drc-nested`,
+    which fails on any such marker off the SRAMs, stands in.
+- `make signoff` from a clean checkout of commit 20bbdde stopped in the
+  partition's routing (GRT-0232): its placement came out one mirrored cell
+  apart from the signed-off build's at the same thread count, and the hold
+  repair then overfilled the global routes. The HB cells cure this at the
+  partition level; the whole target has not yet run from a clean checkout
+  to its end.
+- The top's mutant draw catches 93.3% (95.0% in control logic), over its
+  limits; survivors are listed in the sign-off report.
 - The partition is twice the 24,000 cells first estimated, which the
-  specification explains (Structure).
+  specification explains (Structure). The locked cell limits (48,000 and
+  22,000) stand at twice the statement of work's estimates.
