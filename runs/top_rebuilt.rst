@@ -138,3 +138,58 @@ are the two ``tool:`` rows. Setup slack +9.0 ps at SS, hold slack +6.2 ps
 416.7 ps at SS, power 217.9 mW, mutants 93.3% (95.0% in control logic),
 1,076 M4.W.3 markers (all on the partitions' SRAMs), 0 router markers. The
 run wrote its figures to ``runs/signoff.csv``.
+
+Own checks
+==========
+
+On the second ECO's sign-off results (its ``layout`` and ``parasitics``
+folders) with the signed-off partition's, commit 2bc6487, ``make -k -j 4
+flat-timing clock-report scan-shift-bridge ir-top drc-nested
+area-report``, 37 minutes in all.
+
+.. table:: Flat timing over both levels (``make flat-timing``)
+
+   ======  ======  ===========  ========
+   Mode    Corner  Setup WNS    Hold WNS
+   ======  ======  ===========  ========
+   func    SS      +9.0 ps      +6.2 ps
+   func    TT      +160.9 ps    +8.4 ps
+   func    FF      +223.0 ps    +6.3 ps
+   scan    SS      +5,291.4 ps  +6.2 ps
+   scan    TT      +5,504.8 ps  +8.4 ps
+   scan    FF      +5,621.0 ps  +6.3 ps
+   ======  ======  ===========  ========
+
+.. table:: Clock over all flops of both levels (``make clock-report``)
+
+   ======  ==========  =======  =========
+   Corner  Tap spread  Skew     Insertion
+   ======  ==========  =======  =========
+   SS      14.1 ps     74.8 ps  490.9 ps
+   TT      15.5 ps     71.2 ps  369.0 ps
+   FF      17.6 ps     67.2 ps  299.7 ps
+   ======  ==========  =======  =========
+
+``make scan-shift-bridge`` on the final netlists of both levels::
+
+   simulating xdb_bridge: 18 chains, longest 3138, 128 bits each
+   SCAN PASS: 18 chains shifted 128 bits each after their lengths
+
+``make ir-top``::
+
+   VDD  worst 4.00 mV (0.57%, limit 0.80%)
+   VSS  worst 2.14 mV (0.31%, limit 0.80%)
+   IR PASS
+
+``make drc-nested``::
+
+   NESTED PASS: 1076 M4.W.3 markers, all inside the 20 SRAM footprints
+   of the xdb_port instances
+
+``make area-report``::
+
+   AREA FAIL: hold buffers take 10.82% of the cell area, limit under 10.0%
+   AREA PASS: xdb_bridge hold 7.83%, SLVT 0.06%
+
+The partition's miss is described in ``hold_cells.rst``. Each of these
+checks rejected its bad case in ``make test-checks`` at the same commit.

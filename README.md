@@ -54,6 +54,8 @@ partition:
 | func | TT | +160.9 ps | +8.4 ps |
 | func | FF | +223.0 ps | +6.3 ps |
 | scan | SS | +5,291.4 ps | +6.2 ps |
+| scan | TT | +5,504.8 ps | +8.4 ps |
+| scan | FF | +5,621.0 ps | +6.3 ps |
 
 RTL freeze: the RTL is frozen at commit a6a2150. Later RTL changes need a
 reason from a report, a review or a failing test.
