@@ -139,6 +139,28 @@ are the two ``tool:`` rows. Setup slack +9.0 ps at SS, hold slack +6.2 ps
 1,076 M4.W.3 markers (all on the partitions' SRAMs), 0 router markers. The
 run wrote its figures to ``runs/signoff.csv``.
 
+Last whole sign-off
+===================
+
+The same layout, with the electrical row removed from the pending list,
+``signoff run signoff/xdb_bridge.toml -j 8 --record`` at commit d2af2d4,
+3,769 s on a machine shared with a clean-checkout build::
+
+   SIGNOFF OPEN xdb_bridge (not signed off): 27 passed; open: ir, drc;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equals the previous run's, and ``runs/signoff.csv`` did not
+change. The top is not signed off, since only SIGNOFF PASS counts. The
+mutant draw catches 28 of 30 and 19 of 20 in control logic, over the bars
+of 26 and 14. Its three survivors have no test that catches them yet:
+
+- 2, ``rtl/xdb_tag_alloc.sv:177``: a tag's pending-timeout state set
+  while the tag is freed in the same cycle (port 2, egress).
+- 28, ``rtl/xdb_rst_sync.sv:27``: port 0's reset taken through the
+  synchroniser in scan mode as well.
+- 105, ``rtl/xdb_ig_lookup.sv:308``: a stage-4 valid bit of port 2's
+  ingress no longer cleared by reset.
+
 Own checks
 ==========
 

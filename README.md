@@ -7,9 +7,9 @@ the south edge, maps requester IDs and addresses into the fabric's global
 space, prepends a fabric header and sends them north to the crossbar, and maps
 the return traffic back. A spine (`xdb_spine`) between the partitions holds the
 APB3 slave, the table-write broadcast, the event counters and the first-error
-capture. The partition is signed off (SIGNOFF PASS); the top is **not signed
-off**: its last whole `signoff` run leaves two checks open on `tool:` rows
-(see Open items).
+capture. The partition is signed off (SIGNOFF PASS). The top is **not signed
+off**: its last whole `signoff` run ends SIGNOFF OPEN, with 27 checks passed
+and two open on `tool:` rows (see Open items).
 
 <img src="runs/pictures/xdb_bridge_route_rebuilt.png" width="300" alt="xdb_bridge routed">
 
@@ -126,8 +126,8 @@ reason. Status at the last landing:
   folder beside it (`runs/hold_cells.rst`). The top has not yet been built
   on it, so `make` from a clean checkout gives a partition other than the
   one under the signed-off top's sign-off run.
-- **Top.** The rebuilt top's whole runs (`runs/top_rebuilt.rst`): every
-  check passes but two, which stand as `tool:` rows:
+- **Top.** The rebuilt top's last whole run (`runs/top_rebuilt.rst`) ends
+  SIGNOFF OPEN: every check passes but two, which stand as `tool:` rows:
   - `ir`: sign-off's drop analysis loads each partition's whole current at
     one node in its centre, which reads 4.37% there. Every other node drops
     0.57% on VDD and 0.31% on VSS. `make ir-top`, which judges the top grid
@@ -143,8 +143,9 @@ reason. Status at the last landing:
   repair then overfilled the global routes. The HB cells cure this at the
   partition level; the whole target has not yet run from a clean checkout
   to its end.
-- The top's mutant draw catches 93.3% (95.0% in control logic), over its
-  limits; survivors are listed in the sign-off report.
+- The top's mutant draw catches 28 of 30 (19 of 20 in control logic), over
+  its bars, but its three survivors (`runs/top_rebuilt.rst`) have no test
+  that catches them yet.
 - The partition is twice the 24,000 cells first estimated, which the
   specification explains (Structure). The locked cell limits (48,000 and
   22,000) stand at twice the statement of work's estimates.
