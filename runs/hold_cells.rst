@@ -72,4 +72,16 @@ from its tree stage, six threads::
    ============================  ==============  ==============
 
 Routing took 41% less time, on a machine shared in both runs. This partition is the one that the committed
-flow builds; its sign-off is recorded in ``top_rebuilt.rst``.
+flow builds.
+
+Its whole sign-off run, ``signoff run signoff/xdb_port.toml -j 8
+--record`` in that checkout::
+
+   SIGNOFF PASS xdb_port: 26 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+lock was not applicable there only because that checkout had no lock
+folder beside it to compare with. Setup slack +13.4 ps at SS, hold slack
++7.9 ps at FF, clock skew 34.7 ps, IR drop 0.58% (4.05 mV), power 53.5 mW,
+mutants 30 of 30 and 20 of 20 in control logic, 0 drc markers. The top has
+not been built on this partition.
