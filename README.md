@@ -119,13 +119,12 @@ reason. Status at the last landing:
   cells renamed in 7b8e004) passed a whole run: SIGNOFF PASS, 27 checks
   (`runs/partition_grid.rst`). Its hold buffers take 10.82% of the cell
   area, over the 10% target (`make area-report` fails on it).
-- **Partition, committed flow.** The flow now repairs hold with the HB delay
-  cells (commit 1845562). From a clean checkout that partition routed with
-  0 markers, 9.28% hold cells, and passed a whole run: SIGNOFF PASS, 26
-  checks, with lock not applicable there, since that checkout had no lock
-  folder beside it (`runs/hold_cells.rst`). The top has not yet been built
-  on it, so `make` from a clean checkout gives a partition other than the
-  one under the signed-off top's sign-off run.
+- **Committed flow.** The flow now repairs hold with the HB delay cells
+  (commit 1845562). Both levels were built from a clean checkout with it
+  and signed off (`runs/clean_checkout.rst`): the partition SIGNOFF PASS
+  (26 checks, 9.28% hold cells), the top SIGNOFF OPEN on the same two
+  `tool:` rows as below, with hold slack of only +1.6 ps at SS. lock was
+  not applicable in that checkout, which had no lock folder beside it.
 - **Top.** The rebuilt top's last whole run (`runs/top_rebuilt.rst`) ends
   SIGNOFF OPEN: every check passes but two, which stand as `tool:` rows:
   - `ir`: sign-off's drop analysis loads each partition's whole current at
@@ -137,12 +136,12 @@ reason. Status at the last landing:
     partition's own run takes them as their LEF pins and passes, while the
     top's leaves them empty inside the partition's GDS. `make drc-nested`,
     which fails on any such marker off the SRAMs, stands in.
-- `make signoff` from a clean checkout of commit 20bbdde stopped in the
-  partition's routing (GRT-0232): its placement came out one mirrored cell
-  apart from the signed-off build's at the same thread count, and the hold
-  repair then overfilled the global routes. The HB cells cure this at the
-  partition level; the whole target has not yet run from a clean checkout
-  to its end.
+- The first clean-checkout build (commit 20bbdde, before the HB cells)
+  stopped in the partition's routing (GRT-0232): its placement came out one
+  mirrored cell apart from the main build's at the same thread count, and
+  the hold repair then overfilled the global routes. Builds at the same
+  thread counts can therefore part; the layouts of the main build and of
+  the clean checkout differ.
 - The top's mutant draw catches 28 of 30 (19 of 20 in control logic), over
   its bars, but its three survivors (`runs/top_rebuilt.rst`) have no test
   that catches them yet.
