@@ -1027,9 +1027,9 @@ module xdb_bridge_tb;
       if (s_bridge_ready[0] && ready_wait) begin
         ready_wait = 0;
         ready_rise = int'(cycle - rst_rise_cycle);
-        if (ready_rise != 3)
-          fail($sformatf("ready level seen %0d edges after the core reset ended, expected 3",
-                         ready_rise));
+        if (ready_rise != (scan_mode ? 1 : 3))
+          fail($sformatf("ready level seen %0d edges after the core reset ended, expected %0d",
+                         ready_rise, scan_mode ? 1 : 3));
       end
       m.now = cycle;
 
@@ -2102,6 +2102,41 @@ module xdb_bridge_tb;
     drain(400, 1);
   endtask
 
+  // An egress read on port 2 whose final completion meets the timeout
+  // step. Whichever wins, no stale bit may outlive the race, so tag 0
+  // must come back after one more plain timeout.
+  task automatic race_reuse(input int delay);
+    job_t  a;
+    job_t  b;
+    hold_cpl[2][0] = 1;
+    tmp_send = g.eg_request(2, 1);
+    send_one(2, 1, tmp_send, 0);
+    wait_jobs(2, 0, 1);
+    a = take_job(2, 0);
+    while (cycle < a.seen + longint'(delay))
+      wait_cycles(1);
+    tmp_send = g.south_completion(2, a.request, 1);
+    push_send(2, 0, 2, tmp_send);
+    drain(300, 1);
+
+    tmp_send = g.eg_request(2, 1);
+    send_one(2, 1, tmp_send, 0);
+    wait_jobs(2, 0, 1);
+    a = take_job(2, 0);
+    wait_cycles(4 * 8 + 30);
+    tmp_send = g.eg_request(2, 1);
+    send_one(2, 1, tmp_send, 0);
+    wait_jobs(2, 0, 1);
+    b = take_job(2, 0);
+    if (job_tag(a) != 0 || job_tag(b) != 0)
+      fail($sformatf("port 2 egress: race at %0d cycles, tags %0d and %0d after it, expected 0 and 0",
+                     delay, job_tag(a), job_tag(b)));
+    send_one(2, 0, answer(2, b), 2);
+    hold_cpl[2][0] = 0;
+    drain(300, 1);
+    table_write(4'b0100, 7, 0, 64'd3);
+  endtask
+
   // Three timeouts of tag k. Tags 0 to k time out twice and are held
   // back, then late completions return tag k to use one generation at
   // a time, so every later read that gets k uses it alone.
@@ -2289,6 +2324,15 @@ module xdb_bridge_tb;
     table_write(4'b1000, 7, 0, 64'd3);
     drain(300, 1);
     check_events(3);
+
+    enable_ports(4'b0100, 24'd8);
+    table_write(4'b0100, 7, 0, 64'd3);
+    for (int delay = 8; delay <= 36; delay++)
+      race_reuse(delay);
+    enable_ports(4'b0100, 24'd0);
+    table_write(4'b0100, 7, 0, 64'd3);
+    drain(300, 1);
+    check_events(2);
 
     // Exhaustion: 128 reads outstanding in each direction
     enable_ports(4'b0011, 24'd0);
@@ -2961,6 +3005,29 @@ module xdb_bridge_tb;
       end
     end
 
+    // Core resets while port 2 ingress streams
+    write_windows(4'hF);
+    enable_ports(4'hF, 24'd0);
+    gen_weight = '{2, 2, 0};
+    for (int k = 0; k < 2; k++) begin
+      gen_on[2][0] = 1;
+      wait_cycles(120 + 7 * k);
+      junk_down = 1;
+      core_reset_pulse(64, (0.1 + 0.2 * real'(k)) * clk_half);
+      junk_down = 0;
+      after_core_reset();
+      wait_cycles(20);
+      check_credits_idle();
+      check_all_registers();
+      write_windows(4'hF);
+      enable_ports(4'hF, 24'd0);
+      gen_on[2][0] = 1;
+      wait_cycles(100);
+      gen_on[2][0] = 0;
+      drain(1000, 1);
+      check_credits_idle();
+    end
+
     // Repeated core resets in mid-traffic
     write_windows(4'hF);
     enable_ports(4'hF, 24'd0);
@@ -2986,6 +3053,19 @@ module xdb_bridge_tb;
     starve(0, 1, 0);
     starve(3, 0, 1);
     check_all_registers();
+
+    // Scan mode bypasses every reset synchronizer, so the ready level
+    // rises two edges earlier than in functional mode.
+    scan_mode = 1'b1;
+    core_reset_pulse(64, 0.3 * clk_half);
+    after_core_reset();
+    wait_cycles(20);
+    check_credits_idle();
+    scan_mode = 1'b0;
+    core_reset_pulse(64, 0.3 * clk_half);
+    after_core_reset();
+    wait_cycles(20);
+    check_credits_idle();
   endtask
 
   // ---------------------------------------------------------------
@@ -3332,10 +3412,10 @@ module xdb_bridge_tb;
     case (test_name)
       "workload":   watchdog = 60000;
       "errors":     watchdog = 60000;
-      "tags":       watchdog = 60000;
+      "tags":       watchdog = 90000;
       "tables":     watchdog = 60000;
       "apb_reset":  watchdog = 60000;
-      "core_reset": watchdog = 80000;
+      "core_reset": watchdog = 110000;
       "random":     watchdog = 60000;
       "partner_reset": watchdog = 60000;
       "timeouts":   watchdog = 60000;
