@@ -152,7 +152,7 @@ The same layout, with the electrical row removed from the pending list,
 Every figure equals the previous run's, and ``runs/signoff.csv`` did not
 change. The top is not signed off, since only SIGNOFF PASS counts. The
 mutant draw catches 28 of 30 and 19 of 20 in control logic, over the bars
-of 26 and 14. Its three survivors have no test that catches them yet:
+of 26 and 14. Its three survivors:
 
 - 2, ``rtl/xdb_tag_alloc.sv:177``: a tag's pending-timeout state set
   while the tag is freed in the same cycle (port 2, egress).
@@ -160,6 +160,22 @@ of 26 and 14. Its three survivors have no test that catches them yet:
   synchroniser in scan mode as well.
 - 105, ``rtl/xdb_ig_lookup.sv:308``: a stage-4 valid bit of port 2's
   ingress no longer cleared by reset.
+
+Commit 665758f adds directed cases for them to the bench: a completion
+racing each timeout step on port 2, core resets while port 2's ingress
+streams, and a core reset in scan mode, after which the ready level must
+rise one edge after release instead of three. With that bench,
+``signoff run ... --only bench,mutants,coverage -j 4`` gave::
+
+   xdb_bridge  mutants 29 of 30, 19 of 20 in control; lines 99.7%,
+               branches 99.6%; bench 30.2 s
+   xdb_port    mutants 30 of 30, 20 of 20 in control; lines 99.7%,
+               branches 99.4%; bench 26.5 s
+
+Survivor 28 is now caught. Survivors 2 and 105 are not: the cases caught
+both on hand-mutated copies of the RTL, which change the module in all
+four ports, while the draw mutates it in the logic of one port only. The
+whole sign-off runs above were made with the earlier bench.
 
 Own checks
 ==========

@@ -42,7 +42,7 @@ derate, so they are estimates.
 | SLVT share | <= 35% of cells | top 0.06%, partition 0.02% | `make area-report` |
 | Static IR drop | 1.2% partition, 0.8% top | partition 0.58% at sign-off; top 0.57% VDD and 0.31% VSS by `make ir-top` (sign-off's figure is a `tool:` row) | `runs/partition_grid.rst`, `runs/top_rebuilt.rst` |
 | Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | top sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; partition 30 of 30 and 20 of 20 | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, partition 30 of 30 and 20 of 20, with the bench of 665758f (the whole runs, with the earlier bench: top 28 of 30) | `runs/top_rebuilt.rst` |
 
 The flat runs (`make flat-timing`) read both levels' final netlists and
 sign-off's extracted parasitics of the top's second ECO and the signed-off
@@ -142,9 +142,10 @@ reason. Status at the last landing:
   the hold repair then overfilled the global routes. Builds at the same
   thread counts can therefore part; the layouts of the main build and of
   the clean checkout differ.
-- The top's mutant draw catches 28 of 30 (19 of 20 in control logic), over
-  its bars, but its three survivors (`runs/top_rebuilt.rst`) have no test
-  that catches them yet.
+- The top's mutant draw catches 29 of 30 (19 of 20 in control logic) with
+  the current bench. Survivors 2 (a tag freed in the cycle of its timeout
+  step) and 105 (a stage valid bit without reset) have no test that catches
+  them in the draw yet (`runs/top_rebuilt.rst`).
 - The partition is twice the 24,000 cells first estimated, which the
   specification explains (Structure). The locked cell limits (48,000 and
   22,000) stand at twice the statement of work's estimates.
