@@ -69,3 +69,47 @@ in the main build (1,076 M4.W.3 markers, 4.35% at one partition node).
 The two tops differ in their partitions (without and with the HB cells)
 and in the tree and routing that followed. The hold margin of 1.6 ps at SS
 is thin. The partition's figures are in ``hold_cells.rst``.
+
+Own checks
+==========
+
+In the same checkout, ``make -k -j 5 flat-timing clock-report
+scan-shift-bridge ir-top drc-nested area-report xstate scan-shift-port``
+on the sign-off results of both levels.
+
+.. table:: Flat timing over both levels
+
+   ======  ======  ===========  ========
+   Mode    Corner  Setup WNS    Hold WNS
+   ======  ======  ===========  ========
+   func    SS      +9.2 ps      +1.6 ps
+   func    TT      +167.5 ps    +6.7 ps
+   func    FF      +230.5 ps    +7.5 ps
+   scan    SS      +5,283.9 ps  +1.6 ps
+   scan    TT      +5,498.9 ps  +6.7 ps
+   scan    FF      +5,617.9 ps  +7.5 ps
+   ======  ======  ===========  ========
+
+.. table:: Clock over all flops of both levels
+
+   ======  ==========  =======  =========
+   Corner  Tap spread  Skew     Insertion
+   ======  ==========  =======  =========
+   SS      7.9 ps      61.8 ps  494.5 ps
+   TT      2.7 ps      54.0 ps  365.1 ps
+   FF      4.0 ps      50.9 ps  292.8 ps
+   ======  ==========  =======  =========
+
+The other checks::
+
+   AREA PASS: xdb_port hold 9.28%, SLVT 0.02%
+   AREA PASS: xdb_bridge hold 4.53%, SLVT 0.04%
+   VDD  worst 3.97 mV (0.57%, limit 0.80%)
+   VSS  worst 2.04 mV (0.29%, limit 0.80%)
+   IR PASS
+   NESTED PASS: 1076 M4.W.3 markers, all inside the 20 SRAM footprints
+   XSTATE PASS: 689 checks, no control output unknown after reset
+   SCAN PASS: 4 chains shifted 128 bits each after their lengths (xdb_port)
+
+The top's scan shift simulation had not finished when this record was
+written.
