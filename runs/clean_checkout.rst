@@ -110,6 +110,6 @@ The other checks::
    NESTED PASS: 1076 M4.W.3 markers, all inside the 20 SRAM footprints
    XSTATE PASS: 689 checks, no control output unknown after reset
    SCAN PASS: 4 chains shifted 128 bits each after their lengths (xdb_port)
+   SCAN PASS: 18 chains shifted 128 bits each after their lengths (xdb_bridge)
 
-The top's scan shift simulation had not finished when this record was
-written.
+Every check passed, in 34 minutes.
