@@ -17,7 +17,7 @@ BRIDGE   := build/xdb_bridge
 # The top's ECO routes every signal wire again: eight threads pinned
 BRIDGE_ECO_THREADS := 8
 
-.PHONY: all model signoff handoff ci ci-signoff ci-early ci-flow test-floorplan-check FORCE \
+.PHONY: all model signoff handoff ci ci-signoff ci-early-port ci-early-bridge ci-flow test-floorplan-check FORCE \
         synth-port floorplan-port pdn-port place-port cts-port route-port eco-port finish-port abstract-port \
         synth-bridge floorplan-bridge pdn-bridge place-bridge clean
 
@@ -249,21 +249,22 @@ build/%/reports/place.png: build/%/3_place.odb flow/picture.tcl flow/picture.py
 ci-flow: $(PORT)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# Sign-off's quick groups and the mutants on the RTL, beside the flow
-# through placement of the partition; then the early constraint and tap
+# Sign-off's quick groups, coverage and the mutants on the RTL, beside the
+# flow through placement of the partition and the early constraint and tap
 # checks on the placed partition and on the top's netlist
 CI_OUT := build/signoff/ci
 
 ci:
-	$(MAKE) -j 2 ci-signoff ci-flow
-	$(MAKE) ci-early
+	$(MAKE) -j 4 ci-signoff ci-flow ci-early-port ci-early-bridge
 
 ci-signoff:
-	signoff run signoff/xdb_bridge.toml --only lock,design,bench,mutants -j 10 --out $(CI_OUT)/xdb_bridge
-	signoff run signoff/xdb_port.toml --only lock,design,bench -j 2 --out $(CI_OUT)/xdb_port
+	signoff run signoff/xdb_bridge.toml --only lock,design,bench,coverage,mutants -j 10 --out $(CI_OUT)/xdb_bridge
+	signoff run signoff/xdb_port.toml --only lock,design,bench,coverage -j 2 --out $(CI_OUT)/xdb_port
 
-ci-early: $(PORT)/3_place.odb $(BRIDGE)/1_synth.v
+ci-early-port: $(PORT)/3_place.odb
 	signoff run signoff/xdb_port.toml --early $(PORT)/3_place.odb -j 4 --out $(CI_OUT)/xdb_port_early
+
+ci-early-bridge: $(BRIDGE)/1_synth.v
 	signoff run signoff/xdb_bridge.toml --early $(BRIDGE)/1_synth.v -j 4 --out $(CI_OUT)/xdb_bridge_early
 
 # The case turns one west-edge macro to R0: the check must run to its

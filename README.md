@@ -90,9 +90,10 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff` on the RTL and the bench of both levels, synthesizes and
-places `xdb_port` and holds it to the floorplan check, and runs
-`signoff --early` on both levels. Other targets:
+It runs `signoff` on the RTL and the bench of both levels (design, bench
+and coverage, and the mutant draw at the top), synthesizes and places
+`xdb_port` and holds it to the floorplan check, and runs `signoff --early`
+on both levels. The four parts run side by side. Other targets:
 
 | Target | Result |
 |---|---|
