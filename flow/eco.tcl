@@ -93,14 +93,18 @@ proc electrical_summary {report title} {
 }
 set electrical [electrical_summary $report "Routed"]
 
-# The ECO aims 3 ps past zero, since sign-off's extraction is not this one
-set target 3.0
-set worst [tcl::mathfunc::min $ss_setup $ss_hold $ff_setup $ff_hold]
+# The ECO aims 3 ps past zero, since sign-off's extraction is not this one.
+# The top aims hold 6 ps past zero, because the full reroute after its
+# repair took 1.4 ps of a 3 ps aim back at SS.
+set target      3.0
+set hold_target [dict get {xdb_port 3.0 xdb_bridge 6.0} $level]
+set worst_setup [tcl::mathfunc::min $ss_setup $ff_setup]
+set worst_hold  [tcl::mathfunc::min $ss_hold $ff_hold]
 # Extraction drops the router's patches from the database, so the
 # routed database is copied, never written from this session
-if {$worst >= $target && $electrical == 0} {
+if {$worst_setup >= $target && $worst_hold >= $hold_target && $electrical == 0} {
   set handle [open $report a]
-  puts $handle "\nNo repair: worst slack $worst ps"
+  puts $handle "\nNo repair: worst setup slack $worst_setup ps, worst hold slack $worst_hold ps"
   close $handle
   file copy -force $out/5_route.odb $out/5_2_eco.odb
   # The copy keeps the source's date, which make would take as stale
@@ -126,7 +130,7 @@ global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $target -repair_tns 100 -max_passes 10
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $target -max_buffer_percent 2
+repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
 
 set kept {}
