@@ -29,7 +29,9 @@ The block needs the clocks and resets below.
    ============  ==========================================================
 
 Either reset may be applied alone. A core reset does not disturb the APB
-side, and an APB reset does not stop traffic.
+side, and an APB reset does not stop traffic. The minimum lengths hold in
+functional mode. With ``scan_mode`` = 1 the tester drives both resets
+directly and may hold one for a single clock edge.
 
 Partners
 ========

@@ -514,7 +514,11 @@ chain of ``clk`` registers and one of ``pclk`` registers. The reset
 synchronizers and the first stages of the clock-domain synchronizers are left
 out of the chains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 ``xdb_clock_gate``, with their test enable on ``scan_en``. ``scan_mode`` holds
-every reset synchronizer in bypass.
+every reset synchronizer in bypass, so a ``rst_n`` or ``preset_n`` low at a
+clock edge clears every flip-flop with a synchronous reset at that edge. The
+tester may therefore hold a reset for a single edge. The minimum lengths of
+the integration requirements protect the APB handshake and apply whenever an
+access can be open.
 
 Floorplan
 =========
@@ -637,7 +641,7 @@ Integration requirements
 * A partner drives its ready level to 0 while it is in reset, clears the
   credits it holds while the edge is down, and advertises again when it comes
   up.
-* ``rst_n`` lasts at least 64 ``clk`` cycles and ``preset_n`` at least 4
-  ``pclk`` cycles.
+* In functional mode ``rst_n`` lasts at least 64 ``clk`` cycles and
+  ``preset_n`` at least 4 ``pclk`` cycles.
 * Software writes every reachable table entry before setting a port's enable
   bit, and issues a tag release only after the fabric has drained.

@@ -251,6 +251,16 @@ module xdb_bridge_tb;
   int           sweep_late;
   logic [191:0] sweep_req [4][2][TAGS];
 
+  // Timeouts held by a directed case, and non-final completions that
+  // show when a tag's timeout reaches the completion check
+  bit           expire_hold[4];
+  bit           live_on    = 0;
+  bit           live_loose = 0;
+  int           live_port;
+  int           live_side;
+  logic [191:0] live_request;
+  longint       last_out  [4][2];
+
   // APB
   bit           apb_abort = 0;
   bit           apb_check;
@@ -502,7 +512,7 @@ module xdb_bridge_tb;
     int     due;
     for (int p = 0; p < 4; p++) begin
       period = longint'(m.port_timeout[p]);
-      if (period == 0)
+      if (period == 0 || expire_hold[p])
         continue;
       for (int d = 0; d < 2; d++) begin
         due = 0;
@@ -529,7 +539,7 @@ module xdb_bridge_tb;
     longint       period;
     logic [127:0] h;
     period = longint'(m.port_timeout[p]);
-    if (period == 0 || !m.tags[p][d][index].busy || m.tags[p][d][index].uncertain)
+    if (period == 0 || expire_hold[p] || !m.tags[p][d][index].busy || m.tags[p][d][index].uncertain)
       return;
     if (cycle - 4 - m.tags[p][d][index].launch >= 3 * period - 2) begin
       h        = '0;
@@ -684,7 +694,7 @@ module xdb_bridge_tb;
       return;
     end
 
-    if (s.cls == 2 && type_class(hdr[127:120]) == 2 && m.port_enable[p])
+    if (s.cls == 2 && type_class(hdr[127:120]) == 2 && m.port_enable[p] && !expire_hold[p])
       race = timeout_race(p, tag_dir, index, stamp);
 
     // Separate targets: an if-else of two calls into one wide variable
@@ -699,6 +709,10 @@ module xdb_bridge_tb;
       $display("      predicted code %0d maybe %0d", r.code, r.maybe);
     if (m.unknown_read)
       fail({"bench reads an entry it never wrote: ", m.unknown_what});
+    if (live_loose && p == live_port && side == live_side && s.cls == 2 && !hdr[68]) begin
+      r.maybe = 1;
+      count_event(p, side == 0 ? EV_IG_CPLDROP : EV_EG_CPLDROP, 1);
+    end
 
     if (race && verbose)
       $display("      race: period %0d launch %0d stamp %0d", m.port_timeout[p],
@@ -1082,6 +1096,8 @@ module xdb_bridge_tb;
                 fail($sformatf("port %0d side %0d: bridge advertised more than six class %0d credits",
                                p, side, k));
             end
+          if (out_valid)
+            last_out[p][side] = cycle;
           if (out_valid && order_on[p][side])
             order_log.push_back(out_cls);
           if (out_valid) begin
@@ -1142,6 +1158,13 @@ module xdb_bridge_tb;
 
       run_jobs();
       generate_traffic();
+      if (live_on && send_size(live_port, live_side, 2) < 2) begin
+        if (live_side == 0)
+          s = g.south_completion(live_port, live_request, 0);
+        else
+          s = g.north_completion(live_port, live_request, 0);
+        push_send(live_port, live_side, 2, s);
+      end
 
       // Drives for the coming cycle
       for (int p = 0; p < 4; p++)
@@ -3061,6 +3084,29 @@ module xdb_bridge_tb;
     after_core_reset();
     wait_cycles(20);
     check_credits_idle();
+
+    // Resets of one edge in scan mode while port 2 ingress streams.
+    // The reset pin reaches every flip-flop directly here, so nothing
+    // in flight at that edge may leave, be counted or be reported.
+    // No APB access is open across these resets, so the minimum
+    // length that protects the handshake does not apply.
+    gen_weight = '{2, 2, 0};
+    gen_errors = 40;
+    for (int k = 0; k < 3; k++) begin
+      write_windows(4'b0100);
+      enable_ports(4'b0100, 24'd0);
+      gen_on[2][0] = 1;
+      wait_cycles(40 + 3 * k);
+      junk_down = 1;
+      core_reset_pulse(1, (0.2 + 0.25 * real'(k)) * clk_half);
+      junk_down = 0;
+      after_core_reset();
+      wait_cycles(20);
+      check_credits_idle();
+      check_events(2);
+      check_capture(2);
+    end
+    gen_errors = 0;
     scan_mode = 1'b0;
     core_reset_pulse(64, 0.3 * clk_half);
     after_core_reset();
@@ -3177,9 +3223,88 @@ module xdb_bridge_tb;
   // ---------------------------------------------------------------
   // Timeouts under load
   // ---------------------------------------------------------------
+  // Port 2 egress reads launched while aging is off all expire at the
+  // same step once a period is set, and are handled lowest tag first.
+  // Tag 0 is probed by non-final completions, which are dropped once
+  // its timeout reaches the completion check. Tags from PENDING_LOST
+  // up are then answered in order while their expiry still waits
+  // behind the lower ones, each free reaching the allocator several
+  // cycles before that tag's turn. Each of them must end with its
+  // completion alone, so exactly PENDING_LOST timeouts are reported.
+  localparam int PENDING_LOST = 26;
+  localparam int PENDING_STEP = 48;
+
+  task automatic pending_race();
+    job_t         j;
+    logic [127:0] h;
+    logic [191:0] request [TAGS];
+    longint       period_set;
+    int           waited;
+
+    enable_ports(4'b0100, 24'd0);
+    table_write(4'b0100, 7, 0, 64'd3);
+    clear_regs(4'b0100, 4'b0100);
+    hold_cpl[2][0]     = 1;
+    strict_alloc[2][1] = 1;
+    expire_hold[2]     = 1;
+    for (int i = 0; i < TAGS; i++) begin
+      tmp_send = g.eg_request(2, 1);
+      push_send(2, 1, 1, tmp_send);
+    end
+    wait_jobs(2, 0, TAGS);
+    for (int i = 0; i < TAGS; i++) begin
+      j = take_job(2, 0);
+      if (job_tag(j) != i)
+        fail($sformatf("port 2 egress: read %0d got tag %0d", i, job_tag(j)));
+      request[i] = j.request;
+    end
+
+    live_port    = 2;
+    live_side    = 0;
+    live_request = request[0];
+    live_loose   = 1;
+    live_on      = 1;
+    wait_cycles(20);
+    enable_ports(4'b0100, 24'(PENDING_STEP));
+    period_set = cycle;
+    waited = 0;
+    while (cycle - last_out[2][1] < 4) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 500)
+        fail("port 2 egress: tag 0 never timed out");
+    end
+    live_on = 0;
+    send_clear(2, 0, 2);
+    $display("port 2 egress: tag 0 timed out %0d cycles after the period was set", cycle - period_set);
+
+    for (int t = PENDING_LOST; t < TAGS; t++) begin
+      tmp_send = g.south_completion(2, request[t], 1);
+      push_send(2, 0, 2, tmp_send);
+    end
+    wait_cycles(TAGS + 40);
+    for (int t = 0; t < PENDING_LOST; t++) begin
+      h        = '0;
+      h[71:64] = {m.tags[2][DIR_EG][t].gen, 7'(t)};
+      m.expire(2, DIR_EG, t);
+      note_error(2, DIR_EG, ERR_TIMEOUT, h, 0);
+    end
+    enable_ports(4'b0100, 24'd0);
+    expire_hold[2] = 0;
+    drain(400, 1);
+    live_loose         = 0;
+    hold_cpl[2][0]     = 0;
+    strict_alloc[2][1] = 0;
+    table_write(4'b0100, 7, 0, 64'd3);
+    check_events(2);
+    check_capture(2);
+  endtask
+
   task automatic test_timeouts();
     base_config(24'd64);
     table_write(4'hF, 7, 0, 64'd3);
+    pending_race();
+    enable_ports(4'b0100, 24'd64);
     cap_loose   = 1;
     race_window = 40;
 
@@ -3394,6 +3519,7 @@ module xdb_bridge_tb;
         either_on[p][side]    = 0;
         switched[p][side]     = 0;
         probe_got[p][side]    = 0;
+        last_out[p][side]     = 0;
         for (int c = 0; c < 3; c++) begin
           held[p][side][c] = 0;
           adv[p][side][c]  = 0;
@@ -3403,8 +3529,10 @@ module xdb_bridge_tb;
         end
       end
     set_targets(9);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       cap_unknown[p] = 0;
+      expire_hold[p] = 0;
+    end
     m.power_up();
     for (int p = 0; p < 4; p++)
       clear_expected_events(p);
