@@ -17,7 +17,7 @@ BRIDGE   := build/xdb_bridge
 # The top's ECO routes every signal wire again: eight threads pinned
 BRIDGE_ECO_THREADS := 8
 
-.PHONY: all model signoff handoff ci ci-signoff ci-early-port ci-early-bridge ci-flow test-floorplan-check FORCE \
+.PHONY: all model signoff handoff ci ci-signoff-bridge ci-signoff-port ci-early-port ci-early-bridge ci-flow test-floorplan-check FORCE \
         synth-port floorplan-port pdn-port place-port cts-port route-port eco-port finish-port abstract-port \
         synth-bridge floorplan-bridge pdn-bridge place-bridge clean
 
@@ -251,15 +251,20 @@ ci-flow: $(PORT)/3_place.odb
 
 # Sign-off's quick groups, coverage and the mutants on the RTL, beside the
 # flow through placement of the partition and the early constraint and tap
-# checks on the placed partition and on the top's netlist
+# checks on the placed partition and on the top's netlist. The top's
+# coverage counts every module, the partition's included, so the
+# partition's own run leaves coverage out: with it, that run took 1,297 s
+# and was the longest part of CI.
 CI_OUT := build/signoff/ci
 
 ci:
-	$(MAKE) -j 4 ci-signoff ci-flow ci-early-port ci-early-bridge
+	$(MAKE) -j 5 ci-signoff-bridge ci-signoff-port ci-flow ci-early-port ci-early-bridge
 
-ci-signoff:
+ci-signoff-bridge:
 	signoff run signoff/xdb_bridge.toml --only lock,design,bench,coverage,mutants -j 10 --out $(CI_OUT)/xdb_bridge
-	signoff run signoff/xdb_port.toml --only lock,design,bench,coverage -j 2 --out $(CI_OUT)/xdb_port
+
+ci-signoff-port:
+	signoff run signoff/xdb_port.toml --only lock,design,bench -j 2 --out $(CI_OUT)/xdb_port
 
 ci-early-port: $(PORT)/3_place.odb
 	signoff run signoff/xdb_port.toml --early $(PORT)/3_place.odb -j 4 --out $(CI_OUT)/xdb_port_early
