@@ -92,9 +92,9 @@ The test command, which CI runs, is
 
 It runs `signoff` on the RTL and the bench of both levels (design and
 bench, and at the top coverage of every module and the mutant draw),
-synthesizes and places
-`xdb_port` and holds it to the floorplan check, and runs `signoff --early`
-on both levels. The four parts run side by side. Other targets:
+synthesizes and places `xdb_port` and holds it to the floorplan check, and
+runs `signoff --early` on both levels. The parts run side by side. Other
+targets:
 
 | Target | Result |
 |---|---|
