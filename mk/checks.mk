@@ -106,7 +106,7 @@ area-report:
 # Sign-off loads each partition at one node, so this run judges the
 # top grid without those nodes. The partition's power is its own
 # sign-off's workload figure; the top's cells switch at 0.2.
-IR_PARTITION_MW ?= 53.8
+IR_PARTITION_MW ?= 53.5
 IR_TOP_DB       ?= $(BRIDGE_OUT)/layout/final.odb
 
 ir-top:

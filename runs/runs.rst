@@ -25,4 +25,7 @@ at the worst corner with the number of failing endpoints in the record.
    2026-12-24  xdb_port    a6a2150     sign-off     +16.9    0        +6.3 (FF)   0         0      9,867 um2   ``partition_grid.rst``
    2026-12-24  xdb_bridge  a6a2150     sign-off     +9.0     0        +6.2 (SS)   0         1,076  3,094 um2   ``top_rebuilt.rst``
    2026-12-24  xdb_port    a6a2150     HB, clean    +13.4    0        +7.9 (FF)   0         0      9,700 um2   ``hold_cells.rst``
+   2026-12-24  xdb_bridge  a6a2150     HB, clean    +9.2     0        +1.6 (SS)   0         1,076  2,984 um2   ``clean_checkout.rst``
+   2026-12-25  xdb_port    a6a2150     sign-off     +13.4    0        +7.9 (FF)   0         0      9,700 um2   ``top_hold_eco.rst``
+   2026-12-25  xdb_bridge  a6a2150     ECO, 6 ps    +11.2    0        +4.4 (SS)   0         1,076  2,985 um2   ``top_hold_eco.rst``
    ==========  ==========  ==========  ===========  =======  =======  ==========  ========  =====  ==========  =============================

@@ -7,15 +7,16 @@ the south edge, maps requester IDs and addresses into the fabric's global
 space, prepends a fabric header and sends them north to the crossbar, and maps
 the return traffic back. A spine (`xdb_spine`) between the partitions holds the
 APB3 slave, the table-write broadcast, the event counters and the first-error
-capture. The partition is signed off (SIGNOFF PASS). The top is **not signed
-off**: its last whole `signoff` run ends SIGNOFF OPEN, with 27 checks passed
-and two open on `tool:` rows (see Open items).
+capture. The partition is signed off (SIGNOFF PASS, 28 checks, `signoff`
+1.6d). The top is **not signed off**: its last whole `signoff` run ends
+SIGNOFF OPEN, with 28 checks passed and two open on `tool:` rows (see Open
+items).
 
-<img src="runs/pictures/xdb_bridge_route_rebuilt.png" width="300" alt="xdb_bridge routed">
+<img src="runs/pictures/xdb_bridge_route_clean.png" width="300" alt="xdb_bridge routed">
 
-Top level after its rebuilt routing, before the ECO stage: four partition
+Top level after detailed routing, before the ECO stage: four partition
 columns, mirrored in pairs about the spine, with the H-tree on M6 and M7 (run
-`runs/top_rebuilt.rst`).
+`runs/top_hold_eco.rst`).
 
 ## Targets and results
 
@@ -25,37 +26,37 @@ derate, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +16.9 ps; +13.4 ps with the HB cells | `runs/partition_grid.rst`, `runs/hold_cells.rst` |
-| Hold at SS and FF, partition | >= 0 | sign-off +6.3 ps at FF; +7.9 ps with the HB cells | same |
-| Setup and hold, top | >= 0 | sign-off +9.0 ps setup at SS, hold +6.2 ps at SS and +6.6 ps at FF | `runs/top_rebuilt.rst`, commit 661a4b7 |
-| Setup and hold, flat over both levels | >= 0 | see the flat-run table below | `runs/top_rebuilt.rst` |
+| Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +13.4 ps | `runs/top_hold_eco.rst` |
+| Hold at SS and FF, partition | >= 0 | sign-off +7.9 ps at FF | same |
+| Setup and hold, top | >= 0 | sign-off +11.2 ps setup at SS, hold +4.4 ps at SS and +8.5 ps at FF | `runs/top_hold_eco.rst`, commit 19cf532 |
+| Setup and hold, flat over both levels | >= 0 | see the flat-run table below | `runs/top_hold_eco.rst` |
 | Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) | bench workload |
 | Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) | bench workload |
-| Partition size | about 24,000 cells | 51,293 logic cells at sign-off, `NUM_WINDOWS` = 4 | `runs/partition_grid.rst` |
-| Partition outline | column about 3:1 | die 82.08 x 244.08 um (20,034 um2), core 81.0 x 243.0 um (19,683 um2), 3.00:1 | `runs/partition_grid.rst` |
-| Top outline | | die 386.658 x 250.56 um (96,881 um2), core 385.56 x 249.48 um (96,190 um2) | `runs/top_rebuilt.rst` |
+| Partition size | about 24,000 cells | 51,293 logic cells at sign-off, `NUM_WINDOWS` = 4 | `runs/top_hold_eco.rst` |
+| Partition outline | column about 3:1 | die 82.08 x 244.08 um (20,034 um2), core 81.0 x 243.0 um (19,683 um2), 3.00:1 | same |
+| Top outline | | die 386.658 x 250.56 um (96,881 um2), core 385.56 x 249.48 um (96,190 um2) | same |
 | Channels between partitions | <= 10 um | 8.05 to 8.14 um | `runs/trial_placement.rst` |
-| Tap spread at SS | <= 20 ps | 14.1 ps flat | `make clock-report`, `runs/top_rebuilt.rst` |
-| Skew over all flops | <= 100 ps | 74.8 ps flat at SS | same |
-| Insertion, root to any flop | <= 600 ps | 490.9 ps flat at SS | same |
-| Hold buffers | < 10% of cell area | top 7.83%; partition 10.82% (**missed**), 9.28% with the HB cells | `make area-report`, `runs/hold_cells.rst` |
-| SLVT share | <= 35% of cells | top 0.06%, partition 0.02% | `make area-report` |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.58% at sign-off; top 0.57% VDD and 0.31% VSS by `make ir-top` (sign-off's figure is a `tool:` row) | `runs/partition_grid.rst`, `runs/top_rebuilt.rst` |
-| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | top sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, partition 30 of 30 and 20 of 20, with the bench of 665758f (the whole runs, with the earlier bench: top 28 of 30) | `runs/top_rebuilt.rst` |
+| Tap spread at SS | <= 20 ps | 7.9 ps flat | `make clock-report`, `runs/top_hold_eco.rst` |
+| Skew over all flops | <= 100 ps | 61.4 ps flat at SS | same |
+| Insertion, root to any flop | <= 600 ps | 493.9 ps flat at SS | same |
+| Hold buffers | < 10% of cell area | top 4.57%, partition 9.28% | `make area-report`, `runs/top_hold_eco.rst` |
+| SLVT share | <= 35% of cells | top 0.04%, partition 0.02% | `make area-report` |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.58% at sign-off; top 0.56% VDD and 0.29% VSS by `make ir-top` (sign-off's figure is a `tool:` row) | `runs/top_hold_eco.rst` |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | top sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 | `runs/top_hold_eco.rst` |
 
 The flat runs (`make flat-timing`) read both levels' final netlists and
-sign-off's extracted parasitics of the top's second ECO and the signed-off
-partition:
+sign-off's extracted parasitics of the last whole runs
+(`runs/top_hold_eco.rst`):
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | +9.0 ps | +6.2 ps |
-| func | TT | +160.9 ps | +8.4 ps |
-| func | FF | +223.0 ps | +6.3 ps |
-| scan | SS | +5,291.4 ps | +6.2 ps |
-| scan | TT | +5,504.8 ps | +8.4 ps |
-| scan | FF | +5,621.0 ps | +6.3 ps |
+| func | SS | +11.2 ps | +4.4 ps |
+| func | TT | +167.5 ps | +8.9 ps |
+| func | FF | +230.7 ps | +7.9 ps |
+| scan | SS | +5,281.9 ps | +4.4 ps |
+| scan | TT | +5,497.5 ps | +8.9 ps |
+| scan | FF | +5,616.7 ps | +7.9 ps |
 
 RTL freeze: the RTL is frozen at commit a6a2150. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -115,39 +116,36 @@ Open items).
 ## Open items
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
-reason. Status at the last landing:
+reason. Status at the last landing (`runs/top_hold_eco.rst`, `signoff`
+1.6d, commit c08f13a):
 
-- **Partition.** The layout under the top (flow of commit 2f1801c, GDS via
-  cells renamed in 7b8e004) passed a whole run: SIGNOFF PASS, 27 checks
-  (`runs/partition_grid.rst`). Its hold buffers take 10.82% of the cell
-  area, over the 10% target (`make area-report` fails on it).
-- **Committed flow.** The flow now repairs hold with the HB delay cells
-  (commit 1845562). Both levels were built from a clean checkout with it
-  and signed off (`runs/clean_checkout.rst`): the partition SIGNOFF PASS
-  (26 checks, 9.28% hold cells), the top SIGNOFF OPEN on the same two
-  `tool:` rows as below, with hold slack of only +1.6 ps at SS. lock was
-  not applicable in that checkout, which had no lock folder beside it.
-- **Top.** The rebuilt top's last whole run (`runs/top_rebuilt.rst`) ends
-  SIGNOFF OPEN: every check passes but two, which stand as `tool:` rows:
+- **Partition.** SIGNOFF PASS, 28 checks, on the committed flow's layout
+  (HB delay cells, 9.28% hold cells).
+- **Top.** SIGNOFF OPEN: every check passes but two, which stand as `tool:`
+  rows. Both were tried again with `signoff` 1.6d and are unchanged.
   - `ir`: sign-off's drop analysis loads each partition's whole current at
-    one node in its centre, which reads 4.37% there. Every other node drops
-    0.57% on VDD and 0.31% on VSS. `make ir-top`, which judges the top grid
-    without those nodes, stands in.
+    one node in its centre, which reads 4.35% there. `make ir-top`, which
+    judges the top grid without those nodes, stands in (0.56% on VDD and
+    0.29% on VSS).
   - `drc` M4.W.3: 1,076 markers, each the M4 enclosure of a partition grid
     via onto an SRAM's M4 supply bar. The SRAMs have no layout; the
     partition's own run takes them as their LEF pins and passes, while the
     top's leaves them empty inside the partition's GDS. `make drc-nested`,
     which fails on any such marker off the SRAMs, stands in.
-- The first clean-checkout build (commit 20bbdde, before the HB cells)
-  stopped in the partition's routing (GRT-0232): its placement came out one
-  mirrored cell apart from the main build's at the same thread count, and
-  the hold repair then overfilled the global routes. Builds at the same
-  thread counts can therefore part; the layouts of the main build and of
-  the clean checkout differ.
-- The top's mutant draw catches 29 of 30 (19 of 20 in control logic) with
-  the current bench. Survivors 2 (a tag freed in the cycle of its timeout
-  step) and 105 (a stage valid bit without reset) have no test that catches
-  them in the draw yet (`runs/top_rebuilt.rst`).
+- Hold at the top is +4.4 ps at SS. The ECO aims 6 ps, and the full reroute
+  after the repair takes part of it back.
+- A top sign-off run that starts while the partition's run is in progress
+  finds no partition run, counts the partitions at 0 mW with only a note,
+  and passes `ir` falsely. `make signoff` runs the two levels one after the
+  other.
+- Builds at the same thread counts can part: one build's placement came
+  out one mirrored cell apart from another's (commit 20bbdde, GRT-0232 in
+  the partition's routing, `runs/hold_cells.rst`).
+- The top's bench catches survivor 105 (a stage valid bit without reset)
+  only with a reset held for one clock edge in scan mode, which the
+  specification allows there (Scan and test). A functional-mode reset
+  lasts at least two edges inside the block, and by the second the stage
+  ahead is clear, so such a reset cannot show that mutant.
 - The partition is twice the 24,000 cells first estimated, which the
   specification explains (Structure). The locked cell limits (48,000 and
   22,000) stand at twice the statement of work's estimates.
