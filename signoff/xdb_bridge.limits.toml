@@ -52,3 +52,7 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 96882

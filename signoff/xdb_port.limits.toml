@@ -25,3 +25,7 @@ top_supply_layer = "M5"
 macro_mw.fakeram7_256x32 = 3.0
 macro_mw.fakeram_256x64 = 5.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 20035
