@@ -113,8 +113,15 @@ $(PORT)/stamps/place.sha: $(PORT)/2_pdn.odb FORCE
 	$(call hash,$(PORT)/2_pdn.odb flow/platform.tcl flow/place.tcl flow/scan_stitch.tcl \
 	  constraints/xdb_port.sdc constraints/xdb_port.func.sdc)
 
-$(PORT)/3_place.odb: $(PORT)/stamps/place.sha
+$(PORT)/3_2_detail.odb: $(PORT)/stamps/place.sha
 	$(call run,xdb_port,3_place,LEVEL=xdb_port $(OPENROAD) flow/place.tcl)
+
+$(PORT)/stamps/mirror.sha: $(PORT)/3_2_detail.odb FORCE
+	$(call hash,$(PORT)/3_2_detail.odb flow/platform.tcl flow/mirror.tcl \
+	  constraints/xdb_port.sdc constraints/xdb_port.func.sdc)
+
+$(PORT)/3_place.odb: $(PORT)/stamps/mirror.sha
+	$(call run,xdb_port,3_3_mirror,LEVEL=xdb_port $(OPENROAD) flow/mirror.tcl)
 
 $(PORT)/stamps/cts.sha: $(PORT)/3_place.odb FORCE
 	$(call hash,$(PORT)/3_place.odb flow/cts_port.tcl \
@@ -139,7 +146,7 @@ $(PORT)/5_2_eco.odb: $(PORT)/stamps/eco.sha
 	$(call run,xdb_port,5_2_eco,LEVEL=xdb_port THREADS=$(PORT_THREADS) $(OPENROAD) flow/eco.tcl)
 
 $(PORT)/stamps/finish.sha: $(PORT)/5_2_eco.odb FORCE
-	$(call hash,$(PORT)/5_2_eco.odb flow/finish_port.tcl flow/gds_prefix.py)
+	$(call hash,$(PORT)/5_2_eco.odb flow/finish_port.tcl flow/gds_prefix.py flow/gds_macro_pins.py)
 
 # The final database, DEF, netlist, GDS and picture come from one session
 $(PORT)/6_final.gds: $(PORT)/stamps/finish.sha
@@ -196,8 +203,15 @@ $(BRIDGE)/stamps/place.sha: $(BRIDGE)/2_pdn.odb FORCE
 	$(call hash,$(BRIDGE)/2_pdn.odb $(PORT)/views/xdb_port_slow.lib flow/platform.tcl flow/place.tcl \
 	  flow/scan_stitch.tcl constraints/xdb_bridge.sdc constraints/xdb_bridge.func.sdc)
 
-$(BRIDGE)/3_place.odb: $(BRIDGE)/stamps/place.sha
+$(BRIDGE)/3_2_detail.odb: $(BRIDGE)/stamps/place.sha
 	$(call run,xdb_bridge,3_place,LEVEL=xdb_bridge $(OPENROAD) flow/place.tcl)
+
+$(BRIDGE)/stamps/mirror.sha: $(BRIDGE)/3_2_detail.odb FORCE
+	$(call hash,$(BRIDGE)/3_2_detail.odb $(PORT)/views/xdb_port_slow.lib flow/platform.tcl flow/mirror.tcl \
+	  constraints/xdb_bridge.sdc constraints/xdb_bridge.func.sdc)
+
+$(BRIDGE)/3_place.odb: $(BRIDGE)/stamps/mirror.sha
+	$(call run,xdb_bridge,3_3_mirror,LEVEL=xdb_bridge $(OPENROAD) flow/mirror.tcl)
 
 .PHONY: cts-bridge route-bridge eco-bridge finish-bridge
 
@@ -241,6 +255,14 @@ $(BRIDGE)/6_final.gds: $(BRIDGE)/stamps/finish.sha
 # ---------------------------------------------------------------
 build/%/reports/place.png: build/%/3_place.odb flow/picture.tcl flow/picture.py
 	$(call run,$*,place_picture,LEVEL=$* $(OPENROAD) flow/picture.tcl)
+
+build/%/reports/6_final.png: build/%/6_final.gds flow/picture.tcl flow/picture.py
+	$(call run,$*,final_picture,LEVEL=$* PICTURE_DB=6_final $(OPENROAD) flow/picture.tcl)
+
+.PHONY: pictures pictures-port pictures-bridge
+pictures: pictures-port pictures-bridge
+pictures-port: $(PORT)/reports/6_final.png
+pictures-bridge: $(BRIDGE)/reports/6_final.png
 
 # ---------------------------------------------------------------
 # CI
@@ -289,14 +311,19 @@ test-floorplan-check: $(PORT)/3_place.odb
 # ---------------------------------------------------------------
 # Sign-off of both levels and the own checks
 # ---------------------------------------------------------------
-# The partition is signed off first, since the top's level check needs its
-# verdict. The own checks read the final netlists and parasitics that
-# sign-off writes.
-# Each part runs even when an earlier one failed; the target fails if any
-# part failed.
-signoff: finish-port abstract-port finish-bridge
+# The partition's sign-off runs beside the top's build, since neither
+# reads the other. The top's run waits for it, because its level check
+# needs the partition's verdict. The own checks read the final netlists
+# and parasitics that sign-off writes. Each part runs even when an
+# earlier one failed; the target fails if any part failed.
+signoff: finish-port abstract-port pictures-port
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/xdb_port.toml -j 8 --out build/signoff/xdb_port || status=1; \
+	( signoff run signoff/xdb_port.toml -j 8 --out build/signoff/xdb_port > build/signoff/xdb_port.log 2>&1; \
+	  echo $$? > build/signoff/xdb_port.status ) & \
+	$(MAKE) finish-bridge pictures-bridge || status=1; \
+	wait; cat build/signoff/xdb_port.log; \
+	[ "$$(cat build/signoff/xdb_port.status)" = 0 ] || status=1; \
 	signoff run signoff/xdb_bridge.toml -j 8 --out build/signoff/xdb_bridge || status=1; \
 	$(MAKE) -k xstate scan-shift flat-timing clock-report area-report ir-top drc-nested || status=1; \
 	exit $$status
