@@ -48,10 +48,14 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The budgets are those that the flat run of the final layouts leaves the
+# partition (specification, Partition budgets): the top's port buffers,
+# hold cells and channel wiring take more than first planned, and inputs
+# may arrive up to a few picoseconds before the mean clock arrival.
 set south_in  [get_ports -filter "direction == input"  s_*]
 set south_out [get_ports -filter "direction == output" s_*]
-set_input_delay  {*}$outside -max 450 $south_in
-set_input_delay  {*}$outside -min 0   $south_in
+set_input_delay  {*}$outside -max 500 $south_in
+set_input_delay  {*}$outside -min -15 $south_in
 set_output_delay {*}$outside -max 450 $south_out
 set_output_delay {*}$outside -min 0   $south_out
 
@@ -60,20 +64,31 @@ set_output_delay {*}$outside -min 0   $south_out
 # ---------------------------------------------------------------
 set north_in  [get_ports -filter "direction == input"  n_*]
 set north_out [get_ports -filter "direction == output" n_*]
-set_input_delay  {*}$outside -max 600 $north_in
-set_input_delay  {*}$outside -min 0   $north_in
+set_input_delay  {*}$outside -max 650 $north_in
+set_input_delay  {*}$outside -min -15 $north_in
 set_output_delay {*}$outside -max 600 $north_out
 set_output_delay {*}$outside -min 0   $north_out
 
 # ---------------------------------------------------------------
 # Spine side: configuration, events, errors, scan
 # ---------------------------------------------------------------
-set spine_in  [get_ports {cfg_* scan_en scan_in*}]
-set spine_out [get_ports {evt_* err_* scan_out*}]
-set_input_delay  {*}$outside -max 600 $spine_in
-set_input_delay  {*}$outside -min 0   $spine_in
-set_output_delay {*}$outside -max 600 $spine_out
-set_output_delay {*}$outside -min 0   $spine_out
+# The spine's event and error registers sit close to the partitions, so
+# their hold window reaches past the clock edge.
+set config_in [get_ports cfg_*]
+set_input_delay  {*}$outside -max 600 $config_in
+set_input_delay  {*}$outside -min 0   $config_in
+
+set report_out [get_ports {evt_* err_*}]
+set_output_delay {*}$outside -max 600 $report_out
+set_output_delay {*}$outside -min -30 $report_out
+
+# scan_en and the chains run through several top buffers in scan mode
+set scan_in  [get_ports {scan_en scan_in*}]
+set scan_out [get_ports scan_out*]
+set_input_delay  {*}$outside -max [dict get {func 600 scan 800} $sdc_mode] $scan_in
+set_input_delay  {*}$outside -min 0 $scan_in
+set_output_delay {*}$outside -max [dict get {func 600 scan 750} $sdc_mode] $scan_out
+set_output_delay {*}$outside -min 0 $scan_out
 
 # ---------------------------------------------------------------
 # Reset

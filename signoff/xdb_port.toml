@@ -38,13 +38,13 @@ load_ff   = 3.0
 [[timing.port]]
 name      = "s_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.450]
+input_ns  = [-0.015, 0.500]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name      = "n_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.600]
+input_ns  = [-0.015, 0.650]
 output_ns = [0.0, 0.600]
 
 [[timing.port]]
@@ -55,12 +55,12 @@ input_ns  = [0.0, 0.600]
 [[timing.port]]
 name      = "evt_*"
 modes     = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [-0.030, 0.600]
 
 [[timing.port]]
 name      = "err_*"
 modes     = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [-0.030, 0.600]
 
 # ---------------------------------------------------------------------------
 # Fabric header fields that the partition does not use
