@@ -24,19 +24,28 @@ configurations.
 
 .. table:: Levels
 
-   ==========  ==============  ===============================  ============  ==========================================
-   Level       Module          Instances                        Plan (cells)  Contents
-   ==========  ==============  ===============================  ============  ==========================================
-   partition   ``xdb_port``    ``u_port0`` to ``u_port3``       24,000        one port's ingress and egress, five SRAMs
-   top         ``xdb_bridge``  top                              11,000 own    ``u_spine``, four partitions, H-tree
-   ==========  ==============  ===============================  ============  ==========================================
+   ==========  ==============  ==========================  ==============  ==============  ===================================
+   Level       Module          Instances                   Estimate        Plan (cells)    Contents
+                                                           (cells)
+   ==========  ==============  ==========================  ==============  ==============  ===================================
+   partition   ``xdb_port``    ``u_port0`` to ``u_port3``  24,000          49,000          one port's ingress and egress, five
+                                                                                           SRAMs
+   top         ``xdb_bridge``  top                         11,000 own      18,000 own      ``u_spine``, four partitions,
+                                                                                           H-tree
+   ==========  ==============  ==========================  ==============  ==============  ===================================
+
+The estimates are those of the statement of work. The plan is corrected to
+synthesis at ``NUM_WINDOWS`` = 4, rounded: the trial below for the
+partition, and for the top the 17,966 cells of its own that synthesis gives
+in the sign-off run of commit c08f13a. No function was cut or added to
+reach either figure.
 
 The spine (``xdb_spine``) is ordinary top-level logic. The partition is
 hardened once and placed four times, two copies mirrored.
 
 ``NUM_WINDOWS`` sets the number of address windows per port. It may be 4, 8
 or 16, because the translation index splits into window and address bits. It
-is set to 4, the value that brings the partition nearest its planned size in
+is set to 4, the value that brings the partition nearest the estimate in
 the trial synthesis below, and is never overridden per instance.
 
 .. table:: Trial synthesis of ``xdb_port`` (LVT, SS, before scan)
@@ -49,7 +58,7 @@ the trial synthesis below, and is never overridden per instance.
    16               59,331    13,359    9,989
    ===============  ========  ========  ===========
 
-The partition is twice the 24,000 cells first estimated. About half of its
+The partition is twice the 24,000 cells of the estimate. About half of its
 cells are the two tag allocators and the six class queues, which the
 specification sets. ASAP7's flip-flops have only an inverted output, so every
 register that copies another adds an inverter, and the delay-oriented mapping

@@ -32,7 +32,8 @@ derate, so they are estimates.
 | Setup and hold, flat over both levels | >= 0 | see the flat-run table below | `runs/top_hold_eco.rst` |
 | Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) | bench workload |
 | Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) | bench workload |
-| Partition size | about 24,000 cells | 51,293 logic cells at sign-off, `NUM_WINDOWS` = 4 | `runs/top_hold_eco.rst` |
+| Partition size | estimate about 24,000 cells, corrected plan about 49,000 (trial synthesis at `NUM_WINDOWS` = 4; the tag allocators and class queues are about half, specification, Structure) | 51,293 logic cells at sign-off | `runs/top_hold_eco.rst` |
+| Spine and top's own logic | estimate about 11,000 cells, corrected plan about 18,000 (synthesis at `NUM_WINDOWS` = 4) | 17,144 logic cells at sign-off | same |
 | Partition outline | column about 3:1 | die 82.08 x 244.08 um (20,034 um2), core 81.0 x 243.0 um (19,683 um2), 3.00:1 | same |
 | Top outline | | die 386.658 x 250.56 um (96,881 um2), core 385.56 x 249.48 um (96,190 um2) | same |
 | Channels between partitions | <= 10 um | 8.05 to 8.14 um | `runs/trial_placement.rst` |
