@@ -24,6 +24,7 @@ BRIDGE_ECO_THREADS := 8
 all: place-port abstract-port place-bridge
 
 include mk/checks.mk
+include mk/handoff.mk
 
 # ---------------------------------------------------------------
 # Helpers
@@ -300,22 +301,6 @@ signoff: finish-port abstract-port finish-bridge
 	signoff run signoff/xdb_bridge.toml -j 8 --out build/signoff/xdb_bridge || status=1; \
 	$(MAKE) -k xstate scan-shift flat-timing clock-report area-report ir-top drc-nested || status=1; \
 	exit $$status
-
-# ---------------------------------------------------------------
-# Hand-off views
-# ---------------------------------------------------------------
-HANDOFF := build/handoff
-
-handoff: finish-port abstract-port finish-bridge
-	@mkdir -p $(HANDOFF)
-	cp $(PORT)/6_final.gds $(PORT)/6_final.v $(PORT)/views/xdb_port.lef $(PORT)/views/xdb_port_*.lib $(HANDOFF)/
-	cp $(BRIDGE)/6_final.gds $(HANDOFF)/xdb_bridge.gds
-	cp $(BRIDGE)/6_final.v $(HANDOFF)/xdb_bridge.v
-	cp constraints/*.sdc $(HANDOFF)/
-	for level in xdb_port xdb_bridge; do \
-	  ls build/signoff/$$level/parasitics/*.spef > /dev/null || { echo "no SPEF of $$level: run make signoff first"; exit 1; }; \
-	  for spef in build/signoff/$$level/parasitics/*.spef; do cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); done; \
-	done
 
 FORCE:
 
