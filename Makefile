@@ -24,6 +24,7 @@ BRIDGE_ECO_THREADS := 8
 all: place-port abstract-port place-bridge
 
 include mk/checks.mk
+include mk/budgets.mk
 
 # ---------------------------------------------------------------
 # Helpers
