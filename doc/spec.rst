@@ -613,24 +613,80 @@ Partition budgets
 
 Every partition port is registered at the pin. The top spends part of each
 port budget in its own port buffer and wiring, and the partition is given the
-rest.
+rest. The partition's constraints set the delays in the table below, counted
+from the mean clock arrival at the partition's registers. Every minimum delay
+is 0 ps.
 
-.. table:: Partition port budgets, ``func``
+.. table:: Partition port budgets, planned
 
-   =====================  =======  ======================================================
-   Ports                  Delay    Derivation
-   =====================  =======  ======================================================
-   ``s_*`` in and out     450 ps   400 ps outside the bridge, 50 ps of top port buffer
-                                   and edge-band wiring
-   ``n_*`` in and out     600 ps   550 ps outside, 50 ps at the top
-   ``cfg_*`` in           600 ps   spine register and up to 160 um of wire over the
-                                   neighbouring partition
-   ``evt_*``, ``err_*``   600 ps   the same, toward the spine
-   =====================  =======  ======================================================
+   =========================  ====  =======  ======================================================
+   Ports                      Mode  Delay    Derivation
+   =========================  ====  =======  ======================================================
+   ``s_*`` in and out         func  450 ps   400 ps outside the bridge, 50 ps of top port buffer
+                                             and edge-band wiring
+   ``n_*`` in and out         func  600 ps   550 ps outside, 50 ps at the top
+   ``cfg_*`` in               func  600 ps   spine register and up to 160 um of wire over the
+                                             neighbouring partition
+   ``evt_*``, ``err_*``       func  600 ps   the same, toward the spine
+   ``scan_en``, ``scan_in``,  scan  600 ps   the spine side's delay, with 400 ps outside the
+   ``scan_out``                              bridge at the top's scan ports
+   =========================  ====  =======  ======================================================
 
 Hold on the ``cfg_``, ``evt_`` and ``err_`` paths is fixed at the top, in the
 channels, because the spine and partition boundary registers hang from
 different branches of the clock tree.
+
+Rebuilt budgets
+---------------
+
+``make budgets`` rebuilds the budgets from flat timing of the final layouts,
+setup at SS and hold at FF in each mode. Both levels are linked flat with the
+extracted parasitics of every partition copy and of the top. The partition is
+also timed alone with its own constraints, which is the run it was built to.
+In both runs the slack is taken at each boundary cell, which is the first
+cell behind an input pin or the driver of an output pin.
+
+A rebuilt outside delay is the port delay that would give the partition's own
+run the flat run's setup slack at that cell. Both runs time the same
+registers behind the same clock tree, so the tree below the partition's clock
+pin cancels and the figure counts from the mean register clock as the
+constraints do. The difference between the runs is the top's share of the
+path and the clock's arrival at the partition's clock pin. The outside delay
+therefore holds the top's launch clock-to-output or capture setup, its wiring
+and buffers, the H-tree's derate and the reconvergence credit. The inside
+budget is the clock period less the outside delay. The rebuilt hold minimum
+is found in the same way from the hold slack. For an input it is the earliest
+arrival after the reference clock, and for an output the shortest outside
+path less the capture hold time.
+
+A rebuilt outside delay must not exceed the planned delay, and a rebuilt hold
+minimum must not be less than the planned 0 ps. ``make budgets`` fails
+otherwise, and it fails where a port group has no timed path. The table below
+gives both budgets of every copy for the layouts of commit 7d73f7d. TT was
+not run, and hold was not rebuilt at SS.
+
+.. include:: budgets_table.rst
+
+Every boundary cell keeps positive slack in the flat runs (in ``func`` at
+least 47.0 ps setup at SS and 13.1 ps hold at FF), because the partition has
+slack behind its pins. The budgets are not all kept, and the misses are
+listed below.
+
+* ``func`` setup: the ``s_`` inputs of ``u_port0`` and ``u_port3`` take 479.4
+  and 478.1 ps outside against 450 ps, and their ``n_`` inputs 615.5 and
+  614.0 ps against 600 ps. On ``u_port0``, ``s_tl_ready[0]`` passes two of
+  the top's hold buffers before the partition pin where ``u_port1`` passes
+  one (18 ps more at SS), and ``u_port0`` captures 13 ps earlier than
+  ``u_port1``. The ``s_`` inputs of ``u_port2`` miss by 0.1 ps.
+* ``func`` hold: the ``s_`` and ``n_`` inputs of every copy arrive 0.6 to
+  2.5 ps early, and the ``evt_`` and ``err_`` outputs of ``u_port1`` and
+  ``u_port2`` leave 4.2 to 16.7 ps less than the planned minimum.
+* ``scan`` setup: the scan ports take 614.3 to 691.5 ps outside against
+  600 ps, on every copy but the outputs of ``u_port2``. The top drives
+  ``scan_en`` through six buffers (284 ps at SS to the pin of ``u_port2``),
+  and the scan outputs reach the top's ports at the spine's south end through
+  four (244 ps from ``u_port1``). The 10 ns scan clock leaves at least 9.3 ns
+  inside.
 
 Integration requirements
 ========================
