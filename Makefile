@@ -25,6 +25,7 @@ all: place-port abstract-port place-bridge
 
 include mk/checks.mk
 include mk/handoff.mk
+include mk/budgets.mk
 
 # ---------------------------------------------------------------
 # Helpers
