@@ -148,7 +148,7 @@ $(PORT)/5_2_eco.odb: $(PORT)/stamps/eco.sha
 	$(call run,xdb_port,5_2_eco,LEVEL=xdb_port THREADS=$(PORT_THREADS) $(OPENROAD) flow/eco.tcl)
 
 $(PORT)/stamps/finish.sha: $(PORT)/5_2_eco.odb FORCE
-	$(call hash,$(PORT)/5_2_eco.odb flow/finish_port.tcl flow/gds_prefix.py flow/gds_macro_pins.py)
+	$(call hash,$(PORT)/5_2_eco.odb flow/finish_port.tcl flow/gds_prefix.py)
 
 # The final database, DEF, netlist, GDS and picture come from one session
 $(PORT)/6_final.gds: $(PORT)/stamps/finish.sha

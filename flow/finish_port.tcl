@@ -73,7 +73,7 @@ foreach flavour {L SL R} {
   lappend gds_files $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
 
-# The SRAMs have no layout in the platform and are streamed empty
+# The SRAMs have no layout in the platform and stay empty cells
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz \
   -rd design_name=xdb_port \
@@ -88,15 +88,6 @@ exec klayout -zz \
 # The grid's via cells get the block's name, so that the top's merge
 # does not join them with the top's own vias of the same name
 exec $::env(PYTHON_EXE) flow/gds_prefix.py $out/6_final.gds xdb_port_ >@ stdout 2>@ stderr
-
-# The SRAM cells get their LEF pins, so that the top's deck sees the
-# same metal on them as this level's, where sign-off reads the empty
-# cells as their LEF pins
-set sram_lefs {}
-foreach macro {fakeram7_256x32 fakeram_256x64 fakeregfile_128x64} {
-  lappend sram_lefs $platform/lef/$macro.lef
-}
-exec $::env(PYTHON_EXE) flow/gds_macro_pins.py $out/6_final.gds $out/klayout.lyt {*}$sram_lefs >@ stdout 2>@ stderr
 
 # ---------------------------------------------------------------
 # Picture
