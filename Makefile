@@ -119,18 +119,23 @@ $(PORT)/3_2_detail.odb: $(PORT)/stamps/place.sha
 	$(call run,xdb_port,3_place,LEVEL=xdb_port $(OPENROAD) flow/place.tcl)
 
 $(PORT)/stamps/mirror.sha: $(PORT)/3_2_detail.odb FORCE
-	$(call hash,$(PORT)/3_2_detail.odb flow/platform.tcl flow/mirror.tcl \
-	  constraints/xdb_port.sdc constraints/xdb_port.func.sdc)
+	$(call hash,$(PORT)/3_2_detail.odb flow/mirror.tcl)
 
 $(PORT)/3_place.odb: $(PORT)/stamps/mirror.sha
-	$(call run,xdb_port,3_3_mirror,LEVEL=xdb_port $(OPENROAD) flow/mirror.tcl)
+	$(call run,xdb_port,3_3_mirror,MIRROR_IN=$(PORT)/3_2_detail.odb MIRROR_OUT=$@ $(OPENROAD) flow/mirror.tcl)
 
 $(PORT)/stamps/cts.sha: $(PORT)/3_place.odb FORCE
 	$(call hash,$(PORT)/3_place.odb flow/cts_port.tcl \
 	  constraints/xdb_port.sdc constraints/xdb_port.func.sdc)
 
-$(PORT)/4_cts.odb: $(PORT)/stamps/cts.sha
+$(PORT)/4_1_tree.odb: $(PORT)/stamps/cts.sha
 	$(call run,xdb_port,4_cts,THREADS=$(PORT_THREADS) $(OPENROAD) flow/cts_port.tcl)
+
+$(PORT)/stamps/cts_mirror.sha: $(PORT)/4_1_tree.odb FORCE
+	$(call hash,$(PORT)/4_1_tree.odb flow/mirror.tcl)
+
+$(PORT)/4_cts.odb: $(PORT)/stamps/cts_mirror.sha
+	$(call run,xdb_port,4_2_mirror,MIRROR_IN=$(PORT)/4_1_tree.odb MIRROR_OUT=$@ $(OPENROAD) flow/mirror.tcl)
 
 $(PORT)/stamps/route.sha: $(PORT)/4_cts.odb FORCE
 	$(call hash,$(PORT)/4_cts.odb flow/route_port.tcl \
@@ -209,11 +214,10 @@ $(BRIDGE)/3_2_detail.odb: $(BRIDGE)/stamps/place.sha
 	$(call run,xdb_bridge,3_place,LEVEL=xdb_bridge $(OPENROAD) flow/place.tcl)
 
 $(BRIDGE)/stamps/mirror.sha: $(BRIDGE)/3_2_detail.odb FORCE
-	$(call hash,$(BRIDGE)/3_2_detail.odb $(PORT)/views/xdb_port_slow.lib flow/platform.tcl flow/mirror.tcl \
-	  constraints/xdb_bridge.sdc constraints/xdb_bridge.func.sdc)
+	$(call hash,$(BRIDGE)/3_2_detail.odb flow/mirror.tcl)
 
 $(BRIDGE)/3_place.odb: $(BRIDGE)/stamps/mirror.sha
-	$(call run,xdb_bridge,3_3_mirror,LEVEL=xdb_bridge $(OPENROAD) flow/mirror.tcl)
+	$(call run,xdb_bridge,3_3_mirror,MIRROR_IN=$(BRIDGE)/3_2_detail.odb MIRROR_OUT=$@ $(OPENROAD) flow/mirror.tcl)
 
 .PHONY: cts-bridge route-bridge eco-bridge finish-bridge
 

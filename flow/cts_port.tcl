@@ -237,7 +237,6 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # ---------------------------------------------------------------
@@ -294,4 +293,4 @@ foreach command {
 }
 report_cts -out_file $out/reports/cts.txt
 
-write_db $out/4_cts.odb
+write_db $out/4_1_tree.odb
