@@ -55,7 +55,7 @@ set outside [at_mean_arrival clk]
 set south_in  [get_ports -filter "direction == input"  s_*]
 set south_out [get_ports -filter "direction == output" s_*]
 set_input_delay  {*}$outside -max 500 $south_in
-set_input_delay  {*}$outside -min -15 $south_in
+set_input_delay  {*}$outside -min -5  $south_in
 set_output_delay {*}$outside -max 450 $south_out
 set_output_delay {*}$outside -min 0   $south_out
 
@@ -65,7 +65,7 @@ set_output_delay {*}$outside -min 0   $south_out
 set north_in  [get_ports -filter "direction == input"  n_*]
 set north_out [get_ports -filter "direction == output" n_*]
 set_input_delay  {*}$outside -max 650 $north_in
-set_input_delay  {*}$outside -min -15 $north_in
+set_input_delay  {*}$outside -min -5  $north_in
 set_output_delay {*}$outside -max 600 $north_out
 set_output_delay {*}$outside -min 0   $north_out
 

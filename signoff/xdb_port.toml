@@ -38,13 +38,13 @@ load_ff   = 3.0
 [[timing.port]]
 name      = "s_*"
 modes     = ["func"]
-input_ns  = [-0.015, 0.500]
+input_ns  = [-0.005, 0.500]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name      = "n_*"
 modes     = ["func"]
-input_ns  = [-0.015, 0.650]
+input_ns  = [-0.005, 0.650]
 output_ns = [0.0, 0.600]
 
 [[timing.port]]
