@@ -104,9 +104,10 @@ area-report:
 # Drop of the top's own grid
 # ---------------------------------------------------------------
 # Sign-off loads each partition at one node, so this run judges the
-# top grid without those nodes. The partition's power is its own
-# sign-off's workload figure; the top's cells switch at 0.2.
-IR_PARTITION_MW ?= 53.5
+# top grid without those nodes. The partition's power is read from its
+# own sign-off report, and ir-top fails when there is none. The top's
+# cells switch at 0.2.
+IR_PARTITION_MW ?= $(shell python3 -c "import json; print(round(json.load(open('$(PORT_OUT)/report.json'))['figures']['power_mw'], 1))" 2>/dev/null)
 IR_TOP_DB       ?= $(BRIDGE_OUT)/layout/final.odb
 
 ir-top:
