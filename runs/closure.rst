@@ -126,5 +126,7 @@ the routed DEF written from each ``5_route.odb`` has one checksum::
 
 Both placements mirrored 23,926 cells and both trees 29,053 cells in their
 own stages, and both routes took 1,810 and 1,812 s with 0 violations. The
-ECO stage, which routes every signal wire again, was run in the release
-checkout only, so its repeatability was not checked.
+second checkout then ran the ECO stage as well, which repairs setup and
+routes every signal wire again, and its ``5_2_eco.odb`` equals the release
+run's (``723dd72888a1...``, SS setup +0.6 ps after the ECO in both). The
+finish stage and the top were built once, in the release checkout.
