@@ -1,19 +1,19 @@
 name,figure,value
 xdb_bridge,bench_headers_per_cycle,1
 xdb_bridge,bench_latency_cycles,6
-xdb_bridge,cell_area_um2,2984.64
+xdb_bridge,cell_area_um2,2985.2
 xdb_bridge,core_area_um2,96189.5
 xdb_bridge,die_area_um2,96881
 xdb_bridge,excepted_endpoints,6156
 xdb_bridge,exceptions,10
-xdb_bridge,hold_slack_ns,0.004374
+xdb_bridge,hold_slack_ns,0.005927
 xdb_bridge,max_delays_ns,11
 xdb_bridge,period_ns,1
-xdb_bridge,power_mw,216.66
-xdb_bridge,setup_slack_ns,0.011228
+xdb_bridge,power_mw,217.258
+xdb_bridge,setup_slack_ns,0.040877
 xdb_bridge,synth_cells,17966
 xdb_bridge,timed_endpoints,22301
-xdb_bridge,wire_length_um,233516
+xdb_bridge,wire_length_um,235081
 xdb_port,bench_headers_per_cycle,1
 xdb_port,bench_latency_cycles,6
 xdb_port,cell_area_um2,9699.62
