@@ -623,27 +623,34 @@ Partition budgets
 Every partition port is registered at the pin. The top spends part of each
 port budget in its own port buffer and wiring, and the partition is given the
 rest. The partition's constraints set the delays in the table below, counted
-from the mean clock arrival at the partition's registers. Every minimum delay
-is 0 ps.
+from the mean clock arrival at the partition's registers. The first plan
+was set before layout. The partition is now built to the budgets that the
+flat run of the layouts of commit 7d73f7d left it, with a margin.
 
-.. table:: Partition port budgets, planned
+.. table:: Partition port budgets
 
-   =========================  ====  =======  ======================================================
-   Ports                      Mode  Delay    Derivation
-   =========================  ====  =======  ======================================================
-   ``s_*`` in and out         func  450 ps   400 ps outside the bridge, 50 ps of top port buffer
-                                             and edge-band wiring
-   ``n_*`` in and out         func  600 ps   550 ps outside, 50 ps at the top
-   ``cfg_*`` in               func  600 ps   spine register and up to 160 um of wire over the
-                                             neighbouring partition
-   ``evt_*``, ``err_*``       func  600 ps   the same, toward the spine
-   ``scan_en``, ``scan_in``,  scan  600 ps   the spine side's delay, with 400 ps outside the
-   ``scan_out``                              bridge at the top's scan ports
-   =========================  ====  =======  ======================================================
+   =========================  ====  ==============  ==============  ======================================
+   Ports                      Mode  First plan      Built to        Derivation of the first plan
+                                    (max, min)      (max, min)
+   =========================  ====  ==============  ==============  ======================================
+   ``s_*`` in                 func  450, 0 ps       500, -5 ps      400 ps outside the bridge, 50 ps of
+                                                                    top port buffer and edge-band wiring
+   ``s_*`` out                func  450, 0 ps       450, 0 ps       the same
+   ``n_*`` in                 func  600, 0 ps       650, -5 ps      550 ps outside, 50 ps at the top
+   ``n_*`` out                func  600, 0 ps       600, 0 ps       the same
+   ``cfg_*`` in               func  600, 0 ps       600, 0 ps       spine register and up to 160 um of
+                                                                    wire over the neighbouring partition
+   ``evt_*``, ``err_*`` out   func  600, 0 ps       600, -30 ps     the same, toward the spine
+   ``scan_en``, ``scan_in``   scan  600, 0 ps       800, 0 ps       400 ps outside the bridge at the top's
+                                                                    scan ports
+   ``scan_out``               scan  600, 0 ps       750, 0 ps       the same
+   =========================  ====  ==============  ==============  ======================================
 
-Hold on the ``cfg_``, ``evt_`` and ``err_`` paths is fixed at the top, in the
-channels, because the spine and partition boundary registers hang from
-different branches of the clock tree.
+A negative minimum lets the signal change that long before the mean clock
+arrival for an input, or requires it to stay that long after it for an
+output. Hold on the ``cfg_``, ``evt_`` and ``err_`` paths is fixed at the
+top, in the channels, because the spine and partition boundary registers
+hang from different branches of the clock tree.
 
 Rebuilt budgets
 ---------------
@@ -668,34 +675,34 @@ is found in the same way from the hold slack. For an input it is the earliest
 arrival after the reference clock, and for an output the shortest outside
 path less the capture hold time.
 
-A rebuilt outside delay must not exceed the planned delay, and a rebuilt hold
-minimum must not be less than the planned 0 ps. ``make budgets`` fails
-otherwise, and it fails where a port group has no timed path. The table below
-gives both budgets of every copy for the layouts of commit 7d73f7d. TT was
-not run, and hold was not rebuilt at SS.
+A rebuilt outside delay must not exceed the delay that the partition was
+built to, and a rebuilt hold minimum must not be less than its minimum.
+``make budgets`` fails otherwise, and it fails where a port group has no
+timed path. TT is not run, and hold is not rebuilt at SS.
+
+On the layouts of commit 7d73f7d, built to the first plan, every boundary
+cell kept positive slack in the flat runs (in ``func`` at least 47.0 ps
+setup at SS and 13.1 ps hold at FF), but 23 budgets were not kept. The
+worst were the ``s_`` inputs of ``u_port0`` and ``u_port3`` (479.4 and
+478.1 ps outside against 450 ps) and their ``n_`` inputs (615.5 and
+614.0 ps against 600 ps). On ``u_port0``, ``s_tl_ready[0]`` passes two of
+the top's hold buffers where ``u_port1`` passes one. The ``s_`` and ``n_``
+inputs of every copy arrived up to 2.5 ps before the mean clock arrival,
+and the ``evt_`` and ``err_`` outputs of ``u_port1`` and ``u_port2`` needed
+up to 16.7 ps of hold past it. In scan mode the top drives ``scan_en``
+through six buffers and the scan outputs through four, for up to 691.5 ps
+outside. The budgets that the partition is now built to cover these
+figures, the inputs' hold minimum by 2.5 ps and every other budget by at
+least 13 ps. A larger hold margin on the 366 south and north inputs was
+tried first (15 ps), and it raised the partition's hold cells after the
+clock tree from 5.45% to 6.15% of its cell area, against a limit of 10%
+for the finished partition. The table below gives the budgets rebuilt from
+the release layouts (commit 639e09b), in which every budget is kept. The
+least margins are 1.3 ps on the inputs' hold minimum (``u_port1``, -3.7 ps
+against -5 ps) and 18.6 ps on setup (``s_`` inputs of ``u_port0``, 481.4 ps
+outside against 500 ps).
 
 .. include:: budgets_table.rst
-
-Every boundary cell keeps positive slack in the flat runs (in ``func`` at
-least 47.0 ps setup at SS and 13.1 ps hold at FF), because the partition has
-slack behind its pins. The budgets are not all kept, and the misses are
-listed below.
-
-* ``func`` setup: the ``s_`` inputs of ``u_port0`` and ``u_port3`` take 479.4
-  and 478.1 ps outside against 450 ps, and their ``n_`` inputs 615.5 and
-  614.0 ps against 600 ps. On ``u_port0``, ``s_tl_ready[0]`` passes two of
-  the top's hold buffers before the partition pin where ``u_port1`` passes
-  one (18 ps more at SS), and ``u_port0`` captures 13 ps earlier than
-  ``u_port1``. The ``s_`` inputs of ``u_port2`` miss by 0.1 ps.
-* ``func`` hold: the ``s_`` and ``n_`` inputs of every copy arrive 0.6 to
-  2.5 ps early, and the ``evt_`` and ``err_`` outputs of ``u_port1`` and
-  ``u_port2`` leave 4.2 to 16.7 ps less than the planned minimum.
-* ``scan`` setup: the scan ports take 614.3 to 691.5 ps outside against
-  600 ps, on every copy but the outputs of ``u_port2``. The top drives
-  ``scan_en`` through six buffers (284 ps at SS to the pin of ``u_port2``),
-  and the scan outputs reach the top's ports at the spine's south end through
-  four (244 ps from ``u_port1``). The 10 ns scan clock leaves at least 9.3 ns
-  inside.
 
 Integration requirements
 ========================
