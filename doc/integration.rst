@@ -5,61 +5,201 @@ Kouvola-XDB integration notes
 .. sectnum::
 
 Kouvola-XDB is delivered as one hard block per bridge, ``xdb_bridge``, with
-the four port partitions and the spine inside it. The chip carries two. This
-document lists what the chip must provide around the block and what it gets
-back. Ports, registers and behaviour are in the Kouvola-XDB interface
+the four port partitions and the spine inside it. The chip carries two.
+This document gives what chip integration needs to place and connect the
+block. Ports, registers and behaviour are in the Kouvola-XDB interface
+specification, and the design itself in the Kouvola-XDB design
 specification.
 
-Clocks and resets
-=================
+Outline and pins
+================
 
-The block needs the clocks and resets below.
+The block is a rectangle of the size given in the table below, in ASAP7
+with 9 metal layers. It routes on M1 to M7 and blocks every layer up to M7
+across its whole area, so the chip may route over it on M8 and M9 only.
 
-.. table:: Clock and reset requirements
+.. table:: Block outline
 
-   ============  ==========================================================
-   Signal        Requirement
-   ============  ==========================================================
-   ``clk``       1.0 GHz, from the chip's core clock tree to the block's
-                 clock pin at the centre of its south edge, 600 ps of
-                 insertion inside the block
-   ``pclk``      100 MHz, asynchronous to ``clk``
-   ``rst_n``     at least 64 ``clk`` cycles, asserted asynchronously
-   ``preset_n``  at least 4 ``pclk`` cycles, asserted asynchronously
-   ============  ==========================================================
+   ==========================  ==========================================
+   Item                        Value
+   ==========================  ==========================================
+   die                         386.658 x 250.56 um (96,881 um2)
+   core                        385.56 x 249.48 um
+   partitions                  four columns of 82.08 x 244.08 um,
+                               ``u_port0`` and ``u_port1`` R0,
+                               ``u_port2`` and ``u_port3`` MY
+   signal pins                 3,051
+   supply pins                 VDD and VSS on the M7 straps, 36 each
+   ==========================  ==========================================
+
+The pins lie on two edges, as listed below. Every ``s_`` and ``n_`` pin
+sits on the die edge straight over the partition pin that it feeds, on the
+same layer, so each port's transaction layer faces its own column from the
+south and each crossbar port from the north.
+
+.. table:: Pin edges
+
+   ====================================  =======  ==========================================
+   Pins                                  Edge     Layers and placement
+   ====================================  =======  ==========================================
+   ``s_*`` of port N                     south    M3 and M5, over column ``u_portN``
+   ``n_*`` of port N                     north    M3 and M5, over column ``u_portN``
+   ``clk``, ``pclk``, ``rst_n``,         south    M3 and M5 alternating, in sorted order
+   ``preset_n``, ``apb_*``, ``scan_*``            over the spine's column at the die centre
+   ====================================  =======  ==========================================
+
+Clocks
+======
+
+The block needs the clocks below. Both enter at the spine's south end.
+
+.. table:: Clocks
+
+   ========  =========  ===================================================
+   Clock     Period     Requirement
+   ========  =========  ===================================================
+   ``clk``   1.0 ns     core clock; 10 ns in scan capture and shift
+   ``pclk``  10.0 ns    APB clock, asynchronous to ``clk``
+   ========  =========  ===================================================
+
+Inside the block ``clk`` runs from its pin to a root buffer at the die
+centre and from there over an H-tree on M6 and M7 to a tap at each
+partition's clock pin and at the spine's own taps. Each partition builds
+its own tree below its clock pin, and the spine's tree is balanced to the
+partitions' insertion delay. The figures of the signed-off layout are
+given in the table below (flat run of both levels, ``func``).
+
+.. table:: Core clock inside the block
+
+   ==================================  ========  ========  ========  ========
+   Figure                              Limit     SS        TT        FF
+   ==================================  ========  ========  ========  ========
+   tap spread                          20 ps     9.8 ps    4.5 ps    4.1 ps
+   skew over all flip-flops            100 ps    70.2 ps   61.6 ps   57.0 ps
+   insertion, pin to any flip-flop     600 ps    509.6 ps  374.5 ps  300.2 ps
+   ==================================  ========  ========  ========  ========
+
+The chip's clock tree ends at the block's ``clk`` pin and counts the
+block's insertion as the latency of a sink. The block's timing views carry
+this insertion in their clock-to-output and setup arcs.
+
+The H-tree is built by ``flow/htree_bridge.tcl``, which the top's clock
+tree stage (``flow/cts_bridge.tcl``) sources on the placed top. It assumes
+the partitions' slow timing view and their clock tree report
+(``views/xdb_port_clock_slow.txt``), which give each partition's internal
+insertion, and both corners loaded. It places the root at the die centre,
+routes branches on M6 and M7 to each tap and pads the taps with trim
+buffers until their arrivals at SS lie within 8 ps of each other. It then
+builds the spine's tree below the spine taps to the partitions' insertion.
+Both levels must be rebuilt together if the partition's tree changes.
+
+Supplies and IR drop
+====================
+
+VDD (0.7 V) and VSS enter on the top grid's M7 straps, 36 of each at a
+10.8 um pitch, which the block's abstract gives as its supply pins. The
+chip's grid must land on every strap. Of the 2% static drop allowed on each
+rail inside the block, 1.2% is given to the partition and 0.8% to the top.
+The table below gives the drops of the signed-off layout with ideal
+supplies on the M7 straps. The drops of the two levels add, to 1.14% on VDD and
+0.82% on VSS. The rest of the 2% is the share that the block leaves
+unused, and the chip may count its own grid against it only if the
+chip's budget is held to the same 2%.
+
+.. table:: Static IR drop, sign-off workload
+
+   ===============  ===========  ===========  ==============================
+   Rail             Partition    Top          Source
+   ===============  ===========  ===========  ==============================
+   VDD              0.57%        0.57%        sign-off (partition),
+                                              ``make ir-top`` (top)
+   VSS              0.53%        0.29%        the same
+   ===============  ===========  ===========  ==============================
+
+The block draws 217.3 mW at 1.0 GHz on the sign-off workload, four
+partitions of 53.7 mW each included.
+
+Resets
+======
+
+Both resets are asserted asynchronously and released synchronously inside
+the block. The minimum lengths below hold in functional mode.
+
+.. table:: Reset lengths
+
+   ============  ========================  ================================
+   Reset         Minimum length            Clears
+   ============  ========================  ================================
+   ``rst_n``     64 ``clk`` cycles         both directions of every port,
+                                           the spine's core-clock side
+   ``preset_n``  4 ``pclk`` cycles         the APB slave and its handshake
+   ============  ========================  ================================
 
 Either reset may be applied alone. A core reset does not disturb the APB
-side, and an APB reset does not stop traffic. The minimum lengths hold in
-functional mode. With ``scan_mode`` = 1 the tester drives both resets
-directly and may hold one for a single clock edge.
+side, and an APB reset does not stop traffic. With ``scan_mode`` = 1 the
+tester drives both resets directly and may hold one for a single clock
+edge.
 
 Partners
 ========
 
-Each port's transaction layer and the crossbar port that faces it must:
+Each port's transaction layer and the crossbar port that faces it must
+follow the credit and ready rules below.
 
-* advertise at least 9 header credits per class to the bridge,
-* return one credit pulse per header at most one cycle after capturing it,
-* drive its ready level to 0 while in reset, clear the credits it holds while
-  the edge is down, and advertise its free entries again when it comes up.
-
-With fewer credits a class runs at credits/9 headers per cycle.
+* Advertise at least 9 header credits per class to the bridge. With fewer
+  credits a class runs at credits/9 headers per cycle.
+* Return one credit pulse per header at most one cycle after capturing it.
+  A header may be sent in the cycle after a credit is seen.
+* Drive the ready level to 0 while in reset, clear the credits held while
+  the edge is down, and advertise the free entries again when it comes up.
 
 Port timing
 ===========
 
-Port budgets in ``func`` mode are given in the table below. Every port is
-registered inside the block behind a port buffer.
+Every port is registered inside the block behind a port buffer. The port
+budgets of the block in ``func`` mode are given in the table below, counted
+from the mean clock arrival at the block's registers.
 
-.. table:: Port budgets
+.. table:: Block port budgets
 
-   ===========  =====================  ================
-   Ports        Budget outside         Reference clock
-   ===========  =====================  ================
-   ``s_*``      400 ps                 ``clk``
-   ``n_*``      550 ps                 ``clk``
-   ``apb_*``    4 ns                   ``pclk``
-   ===========  =====================  ================
+   =============================  =================  ================
+   Ports                          Budget outside     Reference clock
+   =============================  =================  ================
+   ``s_*``                        400 ps             ``clk``
+   ``n_*``                        550 ps             ``clk``
+   ``apb_*``                      4 ns               ``pclk``
+   ``scan_*`` in scan mode        400 ps             ``clk``
+   ``scan_in[17]``,               4 ns               ``pclk``
+   ``scan_out[17]``
+   =============================  =================  ================
+
+Inside the block each partition was built to the budgets that the flat run
+of the final layouts leaves it (``make budgets``). They are given with the
+rebuilt figures in the design specification (Partition budgets).
+
+Scan
+====
+
+The block has 18 scan chains, each from ``scan_in[N]`` to ``scan_out[N]``.
+Chains 0 to 15 run through the partitions, four each (chain 4P + K is
+chain K of ``u_portP``), and chains 16 and 17 through the spine. The
+tester holds ``scan_mode`` at 1 for the whole test and ``scan_en`` at 1
+while shifting, and shifts at 10 ns.
+
+.. table:: Scan chains
+
+   ==========  ========  ===========  =======================================
+   Chains      Clock     Length       Registers
+   ==========  ========  ===========  =======================================
+   0 to 15     ``clk``   3,137 or     one partition's flip-flops, the reset
+                         3,138        synchronizers and the first stages of
+                                      the clock-domain synchronizers left out
+   16          ``clk``   2,948        the spine's core-clock registers
+   17          ``pclk``  191          the spine's APB registers
+   ==========  ========  ===========  =======================================
+
+In functional use ``scan_mode`` and ``scan_en`` are tied to 0. Clock gates
+take their test enable from ``scan_en``.
 
 Software
 ========
@@ -80,32 +220,9 @@ because it returns tags whose late completions could still arrive.
 Hand-off views
 ==============
 
-``make handoff`` writes the views below into ``build/handoff/``, after
-``make signoff`` has extracted the parasitics.
-
-.. table:: Hand-off views
-
-   ==========  ======================================================
-   View        Contents
-   ==========  ======================================================
-   GDS         final layout of each level, partitions merged at the top
-   LEF         abstract of ``xdb_port``
-   Liberty     timing views of ``xdb_port`` at SS, TT and FF, one run
-               a corner
-   netlist     final Verilog netlist of each level
-   SPEF        parasitics of each level and corner, as sign-off
-               extracted them
-   SDC         constraints of both modes at both levels
-   ==========  ======================================================
-
-An abstract and timing views of the whole bridge are not built yet.
-
-Hand-off views of both levels
-=============================
-
 The hand-off carries the views of the bridge, ``xdb_bridge``, and of its
 port partition, ``xdb_port``. They are made from the signed-off layouts of
-flow commit 7d73f7d (partition SIGNOFF PASS, bridge SIGNOFF OPEN on the
+flow commit 639e09b (partition SIGNOFF PASS, bridge SIGNOFF OPEN on the
 ``ir`` and ``drc`` tool rows, signoff 1.6d). ``make handoff`` writes them
 into ``build/handoff/`` without rebuilding any flow stage, and each file is
 named by its level.
@@ -120,27 +237,27 @@ the modes are ``func`` and ``scan``.
    File                       Level      Made by                          Made from
    =========================  =========  ===============================  ==========================================
    ``xdb_port.gds``           partition  KLayout in                       ``build/xdb_port/6_final.gds``, signed-off
-                                         ``flow/finish_port.tcl``         layout of 7d73f7d
+                                         ``flow/finish_port.tcl``         layout of 639e09b
    ``xdb_bridge.gds``         bridge     KLayout in                       ``build/xdb_bridge/6_final.gds``,
-                                         ``flow/finish_bridge.tcl``,      signed-off layout of 7d73f7d
+                                         ``flow/finish_bridge.tcl``,      signed-off layout of 639e09b
                                          partitions merged
    ``xdb_port.lef``           partition  OpenROAD ``write_abstract_lef``  ``build/xdb_port/6_final.odb``, signed-off
-                                         in ``flow/abstract.tcl``         layout of 7d73f7d
+                                         in ``flow/abstract.tcl``         layout of 639e09b
    ``xdb_bridge.lef``         bridge     OpenROAD ``write_abstract_lef``  ``build/xdb_bridge/6_final.odb``,
-                                         in ``scripts/handoff_lef.tcl``   signed-off layout of 7d73f7d
+                                         in ``scripts/handoff_lef.tcl``   signed-off layout of 639e09b
    ``xdb_port_<role>.lib``    partition  OpenROAD ``write_timing_model``  ``build/xdb_port/6_final.odb`` with the
                                          in ``flow/abstract.tcl``         flow's own extraction, signed-off layout
-                                                                          of 7d73f7d
+                                                                          of 639e09b
    ``xdb_bridge_<role>.lib``  bridge     OpenSTA ``write_timing_model``   final netlists and SPEF of both levels,
                                          in                               linked flat, from the sign-off run of
-                                         ``scripts/handoff_liberty.tcl``  7d73f7d
+                                         ``scripts/handoff_liberty.tcl``  639e09b
                                          with ``scripts/flat_load.tcl``
    ``<level>.v``              each       sign-off's export                ``build/signoff/<level>/layout/final.v``,
-                                         (``write_verilog``)              sign-off run of 7d73f7d
+                                         (``write_verilog``)              sign-off run of 639e09b
    ``<level>_<corner>.spef``  each       sign-off's extraction            ``build/signoff/<level>/parasitics/``,
-                                         (``extract_parasitics``)         sign-off run of 7d73f7d
+                                         (``extract_parasitics``)         sign-off run of 639e09b
    ``<level>.<mode>.sdc``     each       committed constraints            ``constraints/``, as read by the sign-off
-                                                                          run of 7d73f7d
+                                                                          run of 639e09b
    ``<level>.sdc``            each       committed constraints, sourced   ``constraints/``
                                          by both modes
    ``sdc.tcl``                both       sign-off's SDC helper, sourced   ``/opt/signoff/sdc.tcl``
@@ -162,7 +279,7 @@ from the flat design, so that their arcs include the paths through the
 partitions' boundaries. No driving cell is set on any input, the clock
 ports included, as in the partition's views, so the chip's session times
 its own driver of each port once. The bridge constraints drive every input
-from a ``BUFx2``. In a trial session of the SS view on the same layouts
+from a ``BUFx2``. In a trial session of the SS view on the layouts of commit 7d73f7d
 that driver added 57 ps to the clock tree path and the clock-to-output
 arcs of ``clk``, and 29 ps to those of ``pclk``.
 
@@ -216,3 +333,25 @@ compares a manifest with the views and layouts as they are.
 ``make test-handoff`` gives it a manifest in which the bridge's abstract is
 recorded as made from an earlier top database, and passes only when the
 check rejects it.
+
+Open items
+==========
+
+The items below are open at hand-off. Each stands in the README with its
+figure.
+
+* The bridge is not signed off. Its sign-off ends SIGNOFF OPEN on two
+  faults of the sign-off command. Its IR analysis loads each partition's
+  whole current at one node (30.5 mV there), and ``make ir-top`` stands in
+  with 0.57% on VDD and 0.29% on VSS. Its DRC reads the SRAMs inside the
+  partitions as empty cells, which leaves 1,076 M4.W.3 markers on the
+  SRAMs' supply bars, and ``make drc-nested`` stands in.
+* Sign-off's DRC checked a sample of the 10 um windows of each level
+  (203 of the bridge's 1,014).
+* The thinnest margins are the partition's setup at SS (+1.5 ps) and the
+  bridge's hold at SS (+5.9 ps). Both rest on typical-only SRAM timing
+  views with a 10% derate, so they are estimates.
+* The constraints source ``/opt/signoff/sdc.tcl``, described in the
+  hand-off views above.
+* The SPEF files of the three corners are identical, since the kit has one
+  set of extraction rules.

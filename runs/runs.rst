@@ -28,4 +28,6 @@ at the worst corner with the number of failing endpoints in the record.
    2026-12-24  xdb_bridge  a6a2150     HB, clean    +9.2     0        +1.6 (SS)   0         1,076  2,984 um2   ``clean_checkout.rst``
    2026-12-25  xdb_port    a6a2150     sign-off     +13.4    0        +7.9 (FF)   0         0      9,700 um2   ``top_hold_eco.rst``
    2026-12-25  xdb_bridge  a6a2150     ECO, 6 ps    +11.2    0        +4.4 (SS)   0         1,076  2,985 um2   ``top_hold_eco.rst``
+   2026-12-25  xdb_port    a6a2150     release      +1.5     0        +7.5 (FF)   0         0      9,708 um2   ``release_1_0.rst``
+   2026-12-25  xdb_bridge  a6a2150     release      +40.9    0        +5.9 (SS)   0         1,076  2,985 um2   ``release_1_0.rst``
    ==========  ==========  ==========  ===========  =======  =======  ==========  ========  =====  ==========  =============================

@@ -7,57 +7,65 @@ the south edge, maps requester IDs and addresses into the fabric's global
 space, prepends a fabric header and sends them north to the crossbar, and maps
 the return traffic back. A spine (`xdb_spine`) between the partitions holds the
 APB3 slave, the table-write broadcast, the event counters and the first-error
-capture. The partition is signed off (SIGNOFF PASS, 28 checks, `signoff`
-1.6d). The top is **not signed off**: its last whole `signoff` run ends
-SIGNOFF OPEN, with 28 checks passed and two open on `tool:` rows (see Open
-items).
+capture.
 
-<img src="runs/pictures/xdb_bridge_route_clean.png" width="300" alt="xdb_bridge routed">
+The partition is signed off: the clean-checkout release run of commit
+639e09b ends SIGNOFF PASS for `xdb_port` (28 checks, `signoff` 1.6d). The
+top, `xdb_bridge`, is **not signed off**. Its run on the same layouts ends
+SIGNOFF OPEN: every check passes but `ir` and `drc`, which stand as `tool:`
+rows in `signoff/pending`. Both are faults of the sign-off command's
+handling of a hard partition inside the top (see Open items), and an own
+check stands in for each. Release 1.0 is the commit tagged `release-1.0`
+(`runs/release_1_0.rst`).
 
-Top level after detailed routing, before the ECO stage: four partition
-columns, mirrored in pairs about the spine, with the H-tree on M6 and M7 (run
-`runs/top_hold_eco.rst`).
+<img src="runs/pictures/xdb_bridge_route_release.png" width="300" alt="xdb_bridge routed">
+
+Top level after detailed routing: four partition columns, mirrored in pairs
+about the spine, with the H-tree on M6 and M7 (release run, commit 639e09b).
+The partition's placed cells, SRAMs and pin edges are in
+`runs/pictures/xdb_port_final.png` (release run, commit 639e09b).
 
 ## Targets and results
 
-The table compares the statement of work's targets with the latest
-measurement. Slack figures rest on the typical-only SRAM views with a 10%
-derate, so they are estimates.
+The table compares the statement of work's targets with the clean-checkout
+release run (`runs/release_1_0.rst`, `signoff` 1.6d, layouts of commit 639e09b).
+Slack figures rest on the typical-only SRAM views with a 10% derate, so they
+are estimates.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +13.4 ps | `runs/top_hold_eco.rst` |
-| Hold at SS and FF, partition | >= 0 | sign-off +7.9 ps at FF | same |
-| Setup and hold, top | >= 0 | sign-off +11.2 ps setup at SS, hold +4.4 ps at SS and +8.5 ps at FF | `runs/top_hold_eco.rst`, commit 19cf532 |
-| Setup and hold, flat over both levels | >= 0 | see the flat-run table below | `runs/top_hold_eco.rst` |
-| Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) | bench workload |
-| Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) | bench workload |
-| Partition size | estimate about 24,000 cells, corrected plan about 49,000 (trial synthesis at `NUM_WINDOWS` = 4; the tag allocators and class queues are about half, specification, Structure) | 51,293 logic cells at sign-off | `runs/top_hold_eco.rst` |
-| Spine and top's own logic | estimate about 11,000 cells, corrected plan about 18,000 (synthesis at `NUM_WINDOWS` = 4) | 17,144 logic cells at sign-off | same |
-| Partition outline | column about 3:1 | die 82.08 x 244.08 um (20,034 um2), core 81.0 x 243.0 um (19,683 um2), 3.00:1 | same |
-| Top outline | | die 386.658 x 250.56 um (96,881 um2), core 385.56 x 249.48 um (96,190 um2) | same |
-| Channels between partitions | <= 10 um | 8.05 to 8.14 um | `runs/trial_placement.rst` |
-| Tap spread at SS | <= 20 ps | 7.9 ps flat | `make clock-report`, `runs/top_hold_eco.rst` |
-| Skew over all flops | <= 100 ps | 61.4 ps flat at SS | same |
-| Insertion, root to any flop | <= 600 ps | 493.9 ps flat at SS | same |
-| Hold buffers | < 10% of cell area | top 4.57%, partition 9.28% | `make area-report`, `runs/top_hold_eco.rst` |
-| SLVT share | <= 35% of cells | top 0.04%, partition 0.02% | `make area-report` |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.58% at sign-off; top 0.56% VDD and 0.29% VSS by `make ir-top` (sign-off's figure is a `tool:` row) | `runs/top_hold_eco.rst` |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | top sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 | `runs/top_hold_eco.rst` |
+| Target | Limit | Measured |
+|---|---|---|
+| Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +1.5 ps (flat run +16.5 ps) |
+| Hold at SS and FF, partition | >= 0 | sign-off +18.5 ps at SS, +7.5 ps at FF |
+| Setup and hold, top | >= 0 | sign-off setup +40.9 ps at SS; hold +5.9 ps at SS, +6.3 ps at FF |
+| Setup and hold, flat over both levels | >= 0 | see the flat-run table below |
+| Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) |
+| Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) |
+| Partition size | estimate about 24,000 cells; corrected plan about 49,000 (trial synthesis at `NUM_WINDOWS` = 4, specification, Structure) | 51,293 logic cells |
+| Spine and top's own logic | estimate about 11,000 cells; corrected plan about 18,000 | 17,144 logic cells |
+| Partition outline | at most 20,035 um2 (goal) | die 82.08 x 244.08 um (20,034 um2), core 81.0 x 243.0 um, 3.00:1 |
+| Top outline | at most 96,882 um2 (goal) | die 386.658 x 250.56 um (96,881 um2), core 385.56 x 249.48 um |
+| Channels between partitions | <= 10 um | 8.05 to 8.14 um |
+| Tap spread at SS | <= 20 ps | 9.8 ps flat at SS (`make clock-report`) |
+| Skew over all flops | <= 100 ps | 70.2 ps flat at SS |
+| Insertion, root to any flop | <= 600 ps | 509.6 ps flat at SS |
+| Hold buffers | < 10% of cell area | top 4.70%, partition 9.33% (`make area-report`) |
+| SLVT share | <= 35% of cells | top 0.03%, partition 0.04% (`make area-report`) |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.57% at sign-off; top 0.57% on VDD and 0.29% on VSS by `make ir-top` (sign-off's figure is a `tool:` row) |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches (top sign-off, every module) |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 in control at both levels |
+| Partition port budgets | rebuilt budgets within those the partition was built to | `make budgets` passes: 36 groups over 4 copies, least margins 1.3 ps (input hold) and 18.6 ps (setup) |
 
 The flat runs (`make flat-timing`) read both levels' final netlists and
-sign-off's extracted parasitics of the last whole runs
-(`runs/top_hold_eco.rst`):
+sign-off's extracted parasitics of the release run:
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | +11.2 ps | +4.4 ps |
-| func | TT | +167.5 ps | +8.9 ps |
-| func | FF | +230.7 ps | +7.9 ps |
-| scan | SS | +5,281.9 ps | +4.4 ps |
-| scan | TT | +5,497.5 ps | +8.9 ps |
-| scan | FF | +5,616.7 ps | +7.9 ps |
+| func | SS | +16.5 ps | +5.9 ps |
+| func | TT | +170.6 ps | +7.8 ps |
+| func | FF | +234.7 ps | +6.3 ps |
+| scan | SS | +5,253.9 ps | +5.9 ps |
+| scan | TT | +5,475.8 ps | +7.8 ps |
+| scan | FF | +5,598.2 ps | +6.3 ps |
 
 RTL freeze: the RTL is frozen at commit a6a2150. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -73,8 +81,8 @@ reason from a report, a review or a failing test.
 | `model/` | Murphi models of the tag and ordering protocol |
 | `constraints/` | SDC by level and mode (`func`, `scan`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/`, `mk/` | own checks beside sign-off |
-| `signoff/` | sign-off configurations and the specification's limits |
+| `scripts/`, `mk/` | own checks beside sign-off, budgets and hand-off views |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
 | `tests/` | own test inputs (`tests/cases/`) and check benches |
 
@@ -101,52 +109,71 @@ targets:
 | Target | Result |
 |---|---|
 | `make all` | both levels through placement, and the partition abstract |
-| `make signoff` | both levels to GDS, both sign-off runs, then every own check on their results |
+| `make signoff` | both levels to GDS, both sign-off runs (the partition's beside the top's build), then every own check on their results |
+| `make handoff` | hand-off views of both levels from the signed-off layouts, with `build/handoff/MANIFEST` (integration notes, Hand-off views) |
+| `make budgets` | partition port budgets rebuilt from flat timing, written to `doc/budgets_table.rst` |
 | `make model` | both Murphi models (outside CI) |
 | `make xstate` | four-state reset simulation in Icarus |
 | `make scan-shift`, `flat-timing`, `clock-report`, `area-report` | own checks on the final layout |
 | `make ir-top` | drop of the top's own grid, which stands in for sign-off's `ir` at the top (see Open items) |
 | `make drc-nested` | the top's M4.W.3 markers against the partitions' SRAM footprints, which stands in for sign-off's `drc` at the top (see Open items) |
 | `make eco-port`, `make eco-bridge` | timing, slew and capacitance ECO on the routed database, a copy when nothing needs repair |
-| `make test-checks`, `make test-floorplan-check` | each own check on its bad input, expected to fail |
+| `make test-checks`, `make test-floorplan-check`, `make test-budgets`, `make test-handoff` | each own check on its bad input, expected to fail |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files, though two builds at the same thread counts can part (see
-Open items).
+committed files.
 
 ## Open items
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
-reason. Status at the last landing (`runs/top_hold_eco.rst`, `signoff`
-1.6d, commit c08f13a):
+reason. Status of the release run (`runs/release_1_0.rst`):
 
-- **Partition.** SIGNOFF PASS, 28 checks, on the committed flow's layout
-  (HB delay cells, 9.28% hold cells).
-- **Top.** SIGNOFF OPEN: every check passes but two, which stand as `tool:`
-  rows. Both were tried again with `signoff` 1.6d and are unchanged.
-  - `ir`: sign-off's drop analysis loads each partition's whole current at
-    one node in its centre, which reads 4.35% there. `make ir-top`, which
-    judges the top grid without those nodes, stands in (0.56% on VDD and
-    0.29% on VSS).
-  - `drc` M4.W.3: 1,076 markers, each the M4 enclosure of a partition grid
-    via onto an SRAM's M4 supply bar. The SRAMs have no layout; the
-    partition's own run takes them as their LEF pins and passes, while the
-    top's leaves them empty inside the partition's GDS. `make drc-nested`,
-    which fails on any such marker off the SRAMs, stands in.
-- Hold at the top is +4.4 ps at SS. The ECO aims 6 ps, and the full reroute
-  after the repair takes part of it back.
-- A top sign-off run that starts while the partition's run is in progress
-  finds no partition run, counts the partitions at 0 mW with only a note,
-  and passes `ir` falsely. `make signoff` runs the two levels one after the
-  other.
-- Builds at the same thread counts can part: one build's placement came
-  out one mirrored cell apart from another's (commit 20bbdde, GRT-0232 in
-  the partition's routing, `runs/hold_cells.rst`).
+- **Top, `ir` (`tool:` rows on VDD and VSS).** Sign-off's drop analysis
+  gives each instance one node, so each partition's whole 53.7 mW enters
+  at the one point of its M5 pin straps nearest its centre, which reads
+  30.5 mV (4.36%) on VDD and 28.0 mV (4.00%) on VSS there. The partition's abstract already gives all 15 M5 straps
+  as pin shapes and every M6 strap lands on them, so no change of the
+  abstract spreads the load (`runs/closure.rst`). `make ir-top`, which
+  judges every other node of the top's grid, stands in: 0.57% on VDD and 0.29% on VSS against 0.8%.
+- **Top, `drc` M4.W.3 (`tool:` row).** 1,076 markers, each the M4
+  enclosure of a partition grid via onto an SRAM's M4 supply bar. The SRAMs
+  have no layout; the partition's own run takes their empty cells as their
+  LEF pins and passes, while the top's leaves them empty inside the
+  partition's GDS. Drawing the LEF pins into those cells was tried both
+  ways and fails at one level or the other (`runs/closure.rst`). `make
+  drc-nested`, which fails on any such marker off the SRAMs, stands in.
+- Sign-off's `drc` runs the deck on a sample of 10 um windows (45 of the
+  partition's 225, 203 of the top's 1,014). The other windows were not
+  checked by it.
+- Hold at the top is +5.9 ps at SS. The ECO aims 6 ps, and the full
+  reroute after the repair can take part of it back.
+- The partition's setup margin at SS is +1.5 ps at sign-off. It is built
+  to the rebuilt input budgets (500 ps south, 650 ps north), and five
+  endpoints behind `n_eg_hdr` inputs, whose paths carry two hold buffers
+  each, needed the ECO (-22.8 ps after routing). The flat run, which times those paths with the top's
+  real arrivals, gives +16.5 ps. The input hold budget is kept by 1.3 ps
+  (`u_port1`, -3.7 ps against -5 ps).
+- The first whole top run of the release failed its `record` check alone:
+  the recorded setup slack (+11.2 ps, earlier layout) was out of date
+  against +40.9 ps. The figures were recorded again and the top's run
+  repeated on the same layouts (`runs/release_1_0.rst`).
+- A top sign-off run that starts while the partition's run is emptying its
+  folder counts the partitions at 0 mW with only a note, and passes `ir`
+  falsely. `make signoff` starts the top's run only after the partition's
+  has ended.
+- Two clean builds of the partition are byte for byte the same through
+  its ECO stage (`runs/closure.rst`). The finish stage and the top were
+  built once, so their repeatability was not checked.
 - The top's bench catches survivor 105 (a stage valid bit without reset)
   only with a reset held for one clock edge in scan mode, which the
   specification allows there (Scan and test). A functional-mode reset
   lasts at least two edges inside the block, and by the second the stage
   ahead is clear, so such a reset cannot show that mutant.
-- The partition is twice the 24,000 cells first estimated, which the
-  specification explains (Structure). The locked cell limits (48,000 and
-  22,000) stand at twice the statement of work's estimates.
+- The hand-off constraints source `/opt/signoff/sdc.tcl` by that path for
+  the port budgets' clock reference; a chip timing session must provide
+  it there (a copy is in the hand-off) or change the line.
+- The SPEF of the three corners are identical, since the kit has one set
+  of extraction rules; corners differ only in the cell Liberty.
+- The locked cell limits (48,000 and 22,000) stand at twice the statement
+  of work's estimates, while the corrected plan (specification, Structure)
+  is about 49,000 and 18,000 cells.
