@@ -291,9 +291,9 @@ given in the table below for the worst output of each clock.
    ============  =====  =========  ============  =========  ==================
    Level         Clock  SS (ps)    TT (ps)       FF (ps)    Worst output (SS)
    ============  =====  =========  ============  =========  ==================
-   xdb_port      clk    578.7      422.2         335.9      ``s_eg_class[1]``
-   xdb_bridge    clk    862.1      673.0         562.1      ``scan_out[12]``
-   xdb_bridge    pclk   276.1      194.9         150.4      ``scan_out[17]``
+   xdb_port      clk    566.2      413.8         334.1      ``s_eg_desc[0]``
+   xdb_bridge    clk    859.4      665.9         552.9      ``scan_out[12]``
+   xdb_bridge    pclk   278.4      197.8         153.0      ``apb_pready``
    ============  =====  =========  ============  =========  ==================
 
 The bridge's abstract has 3,051 signal pins. VDD and VSS are pins of USE
