@@ -256,10 +256,11 @@ its bad case.
 Not run
 =======
 
-* ``make signoff`` itself ended with status 1, because the top's first
-  run failed on its ``record`` check. Its own checks ran one after the
-  other after that run and were still running when the copies run side by
-  side had finished. The figures above are those of the side-by-side run.
+* ``make signoff`` itself ended with an error (make status 2), because the
+  top's first run failed on its ``record`` check. Its own checks, run one
+  after the other after that run, all passed with the same figures as the
+  side-by-side run, except that its ``ir-top`` took the partition at
+  53.5 mW (3.98 mV, 0.57% on VDD).
 * The release checkout has no lock beside it, so ``lock`` is N/A in both
   runs. It was judged separately and passed (Verdicts).
 * Sign-off's drc checks a sample of 10 um windows: 45 of the partition's
