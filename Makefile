@@ -125,7 +125,7 @@ $(PORT)/3_place.odb: $(PORT)/stamps/mirror.sha
 	$(call run,xdb_port,3_3_mirror,MIRROR_IN=$(PORT)/3_2_detail.odb MIRROR_OUT=$@ $(OPENROAD) flow/mirror.tcl)
 
 $(PORT)/stamps/cts.sha: $(PORT)/3_place.odb FORCE
-	$(call hash,$(PORT)/3_place.odb flow/cts_port.tcl \
+	$(call hash,$(PORT)/3_place.odb flow/cts_port.tcl flow/scan_stitch.tcl \
 	  constraints/xdb_port.sdc constraints/xdb_port.func.sdc)
 
 $(PORT)/4_1_tree.odb: $(PORT)/stamps/cts.sha
@@ -231,7 +231,7 @@ BRIDGE_SDC   := constraints/xdb_bridge.sdc constraints/xdb_bridge.func.sdc
 
 $(BRIDGE)/stamps/cts.sha: $(BRIDGE)/3_place.odb FORCE
 	$(call hash,$(BRIDGE)/3_place.odb $(BRIDGE_VIEWS) $(PORT)/views/xdb_port_clock_slow.txt \
-	  $(BRIDGE_SDC) flow/cts_bridge.tcl flow/htree_bridge.tcl)
+	  $(BRIDGE_SDC) flow/cts_bridge.tcl flow/htree_bridge.tcl flow/scan_stitch.tcl)
 
 $(BRIDGE)/4_cts.odb: $(BRIDGE)/stamps/cts.sha
 	$(call run,xdb_bridge,4_cts,$(OPENROAD) flow/cts_bridge.tcl)
@@ -273,9 +273,10 @@ pictures-bridge: $(BRIDGE)/reports/6_final.png
 # ---------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------
-# The partition through placement, held to its floorplan and scan targets
-ci-flow: $(PORT)/3_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+# The partition through its clock tree, where the chains are stitched
+# again by leaf, held to its floorplan and scan targets
+ci-flow: $(PORT)/4_cts.odb
+	FLOORPLAN_DB=$(PORT)/4_cts.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Sign-off's quick groups, coverage and the mutants on the RTL, beside the
 # flow through placement of the partition and the early constraint and tap
@@ -300,18 +301,24 @@ ci-early-port: $(PORT)/3_place.odb
 ci-early-bridge: $(BRIDGE)/1_synth.v
 	signoff run signoff/xdb_bridge.toml --early $(BRIDGE)/1_synth.v -j 4 --out $(CI_OUT)/xdb_bridge_early
 
-# The case turns one west-edge macro to R0: the check must run to its
-# verdict and report that macro
-test-floorplan-check: $(PORT)/3_place.odb
-	@FLOORPLAN_CASE=tests/cases/floorplan/west_macro_unmirrored.tcl \
-	  $(OPENROAD) scripts/check_floorplan.tcl > $(PORT)/logs/floorplan_case.log 2>&1; \
-	status=$$?; grep "^FAIL" $(PORT)/logs/floorplan_case.log; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL: u_att.* face the centre" $(PORT)/logs/floorplan_case.log \
-	   && grep -q "^check_floorplan: [0-9]* failed" $(PORT)/logs/floorplan_case.log; then \
-	  echo "check_floorplan rejected the unmirrored macro"; \
+# Each case must run the check to its verdict and be reported: one
+# west-edge macro turned to R0, and chain 0 entering a leaf twice
+# $(call floorplan_case,CASE,FAIL LINE,WHAT)
+define floorplan_case
+	@FLOORPLAN_DB=$(PORT)/4_cts.odb FLOORPLAN_CASE=tests/cases/floorplan/$(1).tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(PORT)/logs/floorplan_$(1).log 2>&1; \
+	status=$$?; grep "^FAIL" $(PORT)/logs/floorplan_$(1).log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL: $(2)" $(PORT)/logs/floorplan_$(1).log \
+	   && grep -q "^check_floorplan: [0-9]* failed" $(PORT)/logs/floorplan_$(1).log; then \
+	  echo "check_floorplan rejected $(3)"; \
 	else \
-	  echo "check_floorplan did not reject the unmirrored macro, see $(PORT)/logs/floorplan_case.log"; exit 1; \
+	  echo "check_floorplan did not reject $(3), see $(PORT)/logs/floorplan_$(1).log"; exit 1; \
 	fi
+endef
+
+test-floorplan-check: $(PORT)/4_cts.odb
+	$(call floorplan_case,west_macro_unmirrored,u_att.* face the centre,the unmirrored macro)
+	$(call floorplan_case,chain_leaf_hop,chains enter,the chain that enters a leaf twice)
 
 
 # ---------------------------------------------------------------

@@ -50,6 +50,13 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_sdc constraints/xdb_bridge.func.sdc
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------
+# Scan chains by leaf
+# ---------------------------------------------------------------
+set level       xdb_bridge
+set chain_order leaf
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 proc timing_summary {report title} {

@@ -226,6 +226,14 @@ report_clock_latency -scenes SS -digits 1
 report_clock_latency -scenes FF -digits 1
 
 # ---------------------------------------------------------------
+# Scan chains by leaf
+# ---------------------------------------------------------------
+set level       xdb_port
+set chain_order leaf
+source flow/scan_stitch.tcl
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10

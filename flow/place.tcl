@@ -42,12 +42,7 @@ global_placement -timing_driven -density 0.65
 # ---------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------
-# {clock port, first chain, chains}
-set chain_plan [dict get {
-  xdb_port   {clk 0 4}
-  xdb_bridge {clk 16 1 pclk 17 1}
-} $level]
-set chain_file $out/scan_chains.txt
+set chain_order location
 source flow/scan_stitch.tcl
 write_db $out/3_1_global.odb
 

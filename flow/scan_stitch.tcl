@@ -1,13 +1,22 @@
 # ---------------------------------------------------------------
-# scan_stitch.tcl  Scan chains by placed location
+# scan_stitch.tcl  Scan chains by location or by clock leaf
 # ---------------------------------------------------------------
-# Chains never mix clocks. The scan flops of one clock are cut into
-# horizontal slices of equal count, one chain each, and each slice is
-# walked in a serpentine over bands of rows. SDFH has only QN, so every
-# flop inverts the shifted data.
+# Chains never mix clocks. SDFH has only QN, so every flop inverts the
+# shifted data. At placement ($chain_order location) the scan flops of a
+# clock are cut into horizontal slices of equal count, each walked in a
+# serpentine over bands of rows. Once the tree is built ($chain_order
+# leaf) the chains are stitched again along the tree, because a shift
+# path between flops on different branches needs hold cells at FF.
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# {clock port, first chain, chains}
+set chain_plan [dict get {
+  xdb_port   {clk 0 4}
+  xdb_bridge {clk 16 1 pclk 17 1}
+} $level]
+set chain_file build/$level/scan_chains.txt
 
 # The clock port that reaches a clock pin, through clock gates and buffers
 proc clock_source {net} {
@@ -41,13 +50,118 @@ proc clock_source {net} {
   return ""
 }
 
+# A serpentine over bands of the given height; items are {name x y ...}
+proc serpentine {items band_height} {
+  set bands {}
+  foreach item $items {
+    dict lappend bands [expr {int([lindex $item 2] / $band_height)}] $item
+  }
+  set ordered {}
+  set forward 1
+  foreach band [lsort -integer [dict keys $bands]] {
+    set row [lsort -real -index 1 [dict get $bands $band]]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    lappend ordered {*}$row
+    set forward [expr {!$forward}]
+  }
+  return $ordered
+}
+
+# Clock cells from a flop's leaf up to the root
+proc clock_path_cells {inst} {
+  set cells {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    lappend cells [$cell getName]
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+# Depth first through the clock tree, each cell's branches and flops
+# taken nearest first, so that consecutive flops share a leaf and
+# consecutive leaves share the deepest cell they can. A hop between
+# leaves then keeps only the clock path below that cell, whose 5% OCV
+# clock reconvergence pessimism removal cannot take back.
+proc tree_walk {flops} {
+  global walk_children walk_centre walk_order walk_x walk_y
+  set walk_children {}
+  set sums {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set node root
+    foreach cell [lreverse [clock_path_cells $inst]] {
+      if {![dict exists $walk_children $node $cell]} {
+        dict set walk_children $node $cell node
+      }
+      dict set sums $node [vector_add [expr {[dict exists $sums $node] ? [dict get $sums $node] : {0 0 0}}] $x $y]
+      set node $cell
+    }
+    dict set sums $node [vector_add [expr {[dict exists $sums $node] ? [dict get $sums $node] : {0 0 0}}] $x $y]
+    dict set walk_children $node $inst [list flop $x $y]
+  }
+  set walk_centre {}
+  dict for {node sum} $sums {
+    lassign $sum count sum_x sum_y
+    dict set walk_centre $node [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set walk_order {}
+  set walk_x 0.0
+  set walk_y 0.0
+  walk_node root
+  return $walk_order
+}
+
+proc vector_add {sum x y} {
+  lassign $sum count sum_x sum_y
+  return [list [expr {$count + 1}] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+}
+
+proc walk_node {node} {
+  global walk_children walk_centre walk_order walk_x walk_y
+  set left [dict get $walk_children $node]
+  while {[dict size $left]} {
+    set best ""
+    set best_distance 1e30
+    dict for {child kind} $left {
+      if {[lindex $kind 0] eq "flop"} {
+        lassign $kind - x y
+      } else {
+        lassign [dict get $walk_centre $child] x y
+      }
+      set distance [expr {abs($x - $walk_x) + abs($y - $walk_y)}]
+      if {$distance < $best_distance} {
+        set best $child
+        set best_distance $distance
+      }
+    }
+    set kind [dict get $left $best]
+    dict unset left $best
+    if {[lindex $kind 0] eq "flop"} {
+      lassign $kind - walk_x walk_y
+      lappend walk_order [list $best $walk_x $walk_y]
+    } else {
+      walk_node $best
+    }
+  }
+}
+
 # ---------------------------------------------------------------
 # Scan flops by clock
 # ---------------------------------------------------------------
 set by_clock {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [clock_source $clock_net]
   if {$clock eq ""} {
     error "scan flop [$inst getName] has no clock port"
   }
@@ -64,26 +178,22 @@ foreach {clock first count} $chain_plan {
   if {![dict exists $by_clock $clock]} {
     error "no scan flops on clock $clock"
   }
-  set flops [lsort -integer -index 2 [dict get $by_clock $clock]]
+  set flops [dict get $by_clock $clock]
   set total [llength $flops]
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set slice [lrange $flops \
-      [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set ordered {}
-    set bands {}
-    foreach flop $slice {
-      dict lappend bands [expr {[lindex $flop 2] / $band_height}] $flop
+
+  if {$chain_order eq "location"} {
+    set flops [lsort -integer -index 2 $flops]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set slice [lrange $flops \
+        [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+      dict set chains [expr {$first + $chain}] [list $clock [serpentine $slice $band_height]]
     }
-    set forward 1
-    foreach band [lsort -integer [dict keys $bands]] {
-      set row [lsort -integer -index 1 [dict get $bands $band]]
-      if {!$forward} {
-        set row [lreverse $row]
-      }
-      lappend ordered {*}$row
-      set forward [expr {!$forward}]
+  } else {
+    set ordered [tree_walk $flops]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      dict set chains [expr {$first + $chain}] [list $clock \
+        [lrange $ordered [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]]
     }
-    dict set chains [expr {$first + $chain}] [list $clock $ordered]
   }
   dict unset by_clock $clock
 }
@@ -92,19 +202,78 @@ if {[dict size $by_clock]} {
 }
 
 # ---------------------------------------------------------------
+# Chain ends
+# ---------------------------------------------------------------
+# After repair the scan ports have port buffers. The head is the net
+# beyond them that feeds the chain's first SI, and the tail is the input
+# of the buffer that leads to scan_out.
+proc buffer_output {iterm} {
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return ""
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
+proc chain_head {block index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $bterm connect $net
+    return $net
+  }
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      set output [buffer_output $iterm]
+      if {$output ne "" && $output ne "NULL"} {
+        set next $output
+      }
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set net $next
+  }
+}
+
+proc chain_tail {block index} {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return [list $bterm ""]
+  }
+  set load $bterm
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list $load ""]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      return [list $load [expr {[string match TIE* $master] ? $inst : ""}]]
+    }
+    set load [$inst findITerm A]
+    set net [$load getNet]
+  }
+}
+
+# ---------------------------------------------------------------
 # Stitching
 # ---------------------------------------------------------------
 set report [open $chain_file w]
+set ends {}
+dict for {index chain} $chains {
+  dict set ends $index [list [chain_head $block $index] {*}[chain_tail $block $index]]
+}
 dict for {index chain} $chains {
   lassign $chain clock ordered
-  set scan_in  [$block findBTerm "scan_in\[$index\]"]
-  set scan_out [$block findBTerm "scan_out\[$index\]"]
-
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-    $scan_in connect $previous
-  }
+  lassign [dict get $ends $index] previous tail tie
   puts $report "chain $index clock $clock length [llength $ordered] from scan_in\[$index\] to scan_out\[$index\]"
   foreach flop $ordered {
     set inst [lindex $flop 0]
@@ -119,26 +288,46 @@ dict for {index chain} $chains {
     }
     puts $report "  [$inst getName]"
   }
-
-  # The RTL ties the scan output low. Its driver goes once it drives
-  # nothing else.
-  set old_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
-  if {$old_net ne "NULL"} {
-    set loads 0
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
-      foreach iterm [$old_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $old_net
+  $tail disconnect
+  $tail connect $previous
+  # The RTL ties the scan output low; the tie goes once it drives nothing
+  if {$tie ne ""} {
+    set tie_net [[$tie findITerm [expr {[$tie findITerm L] ne "NULL" ? "L" : "H"}]] getNet]
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
     }
   }
 }
 close $report
-puts "scan stitch: [dict size $chains] chains written to $chain_file"
+
+# Buffers that served only scan inputs of the earlier order now drive
+# nothing. They go, and so do the nets left without pins.
+set removed 0
+if {$chain_order eq "leaf"} {
+  while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "scan stitch: [dict size $chains] chains by $chain_order written to $chain_file, $removed idle buffers removed"

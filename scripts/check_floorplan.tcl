@@ -223,7 +223,7 @@ proc buffered {net} {
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      if {[string match {[BH][UB]*} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -234,9 +234,12 @@ proc buffered {net} {
   return $nets
 }
 
+set lengths {}
+set orders {}
 for {set index 0} {$index < 4} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
+  set order {}
   while {1} {
     set nets [buffered $net]
     set next ""
@@ -250,6 +253,7 @@ for {set index 0} {$index < 4} {incr index} {
     if {$next eq "" || [dict exists $seen [$next getName]]} break
     dict set seen [$next getName] 1
     incr length
+    lappend order $next
     set net [[$next findITerm QN] getNet]
   }
   set ends 0
@@ -264,9 +268,61 @@ for {set index 0} {$index < 4} {incr index} {
   if {$ends && $length > 0} {
     incr chains
   }
+  lappend lengths $length
+  lappend orders $order
 }
 result [expr {$chains == 4 && [dict size $seen] == $scan_flops}] \
   "$chains chains hold [dict size $seen] of $scan_flops scan flops"
+
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+result [expr {$spread <= 4}] "chain lengths $lengths differ by $spread flops (at most 4)"
+
+# Synchronizer flops stay out of the chains
+set sync_file [file dirname $design]/sync_flops.txt
+if {![file readable $sync_file]} {
+  result 0 "no synchronizer list $sync_file"
+} else {
+  set handle [open $sync_file r]
+  set synchronizers [split [string trim [read $handle]] "\n"]
+  close $handle
+  set chained 0
+  foreach name $synchronizers {
+    if {[dict exists $seen $name]} {
+      incr chained
+    }
+  }
+  result [expr {$chained == 0}] \
+    "$chained of [llength $synchronizers] synchronizer flops in a chain"
+}
+
+# Once the tree is built, a chain visits each leaf's flops in one run,
+# so that the only hops between leaves are from one leaf to the next.
+set tree 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree 1
+    break
+  }
+}
+if {$tree} {
+  set runs 0
+  set visits 0
+  foreach order $orders {
+    set previous ""
+    set leaves {}
+    foreach inst $order {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      set leaf [expr {$driver eq "NULL" ? "clk" : [[$driver getInst] getName]}]
+      if {$leaf ne $previous} {
+        incr runs
+      }
+      dict set leaves $leaf 1
+      set previous $leaf
+    }
+    incr visits [dict size $leaves]
+  }
+  result [expr {$runs == $visits}] "chains enter $visits leaves $runs times (once each)"
+}
 
 # ---------------------------------------------------------------
 # Verdict
