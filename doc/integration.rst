@@ -256,12 +256,9 @@ the modes are ``func`` and ``scan``.
                                          (``write_verilog``)              sign-off run of 639e09b
    ``<level>_<corner>.spef``  each       sign-off's extraction            ``build/signoff/<level>/parasitics/``,
                                          (``extract_parasitics``)         sign-off run of 639e09b
-   ``<level>.<mode>.sdc``     each       committed constraints            ``constraints/``, as read by the sign-off
-                                                                          run of 639e09b
-   ``<level>.sdc``            each       committed constraints, sourced   ``constraints/``
-                                         by both modes
-   ``sdc.tcl``                both       sign-off's SDC helper, sourced   ``/opt/signoff/sdc.tcl``
-                                         by ``<level>.sdc``
+   ``<level>.<mode>.sdc``     each       OpenSTA ``write_sdc`` in         ``constraints/<level>.<mode>.sdc`` read on
+                                         ``scripts/handoff_sdc.tcl``      the level's final netlist and SPEF, the
+                                                                          bridge with the partition's Liberty views
    ``MANIFEST``               both       ``scripts/handoff_manifest.py``  every view above
    =========================  =========  ===============================  ==========================================
 
@@ -304,12 +301,37 @@ partition's abstract has its supply pins on its M5 straps. The partition's
 Liberty views list VDD and VSS as input pins without arcs, while the
 bridge's views have no supply pins.
 
-The constraints source ``/opt/signoff/sdc.tcl`` by that path, and a
-timing session must provide the helper there or change the line. The port
-delays count from the mean clock arrival at the registers
-(``at_mean_arrival`` in the helper), which needs the propagated clock tree,
-so a session sets ``clock_tree_built`` to 1 before it reads the
-constraints.
+Each SDC view is plain SDC, which OpenSTA reads without any other file.
+The committed constraints of the mode are read on the level's final
+netlist and SPEF with the Liberty of the SS, TT and FF corners loaded and
+the clocks propagated, and ``write_sdc`` writes them out. The committed
+constraints count the port delays from the clock tree's mean arrival at
+the registers. In the view each delay is a number with a ``-reference_pin``
+on the clock pin of one register, the one nearest the mean arrival at all
+three corners, so the chip's session must propagate the clocks (the views
+set ``set_propagated_clock``). The bridge's views are written with the
+partitions by their Liberty views, as sign-off reads the bridge, so they
+name only top ports and pins of leaf cells, the partition instances
+``u_port0`` to ``u_port3`` included. Times are in ps and loads in fF, the
+units of the ASAP7 Liberty. The views set no units, so the chip's session
+must read a Liberty in those units first.
+
+A view is kept only when plain ``sta`` reads it back in a scratch folder
+(``build/handoff/logs/read/<level>.<mode>/``) that holds the level's
+netlist, the TT Liberty it needs, the TT SPEF and the view. The bridge's
+folder holds the partition's typical view as well. The session starts with
+an empty environment and ``PATH=/usr/bin:/bin``, so the ``signoff`` command
+is not found, and its ``source`` command fails. The read-back fails when
+one of the conditions below holds:
+
+* a command is not plain SDC, for example a ``source``, a Tcl variable or a
+  nested command other than an object query,
+* linking the netlist or reading the view gives a warning or an error, such
+  as a name that matches nothing,
+* the clocks are not ``clk`` (partition) or ``clk`` and ``pclk`` (bridge),
+* a clock has no setup or no hold path in ``report_checks``,
+* the worst setup and hold slack at TT differ from those of the session
+  that wrote the view.
 
 Before it writes ``MANIFEST``, the target checks the views and fails with a
 ``HANDOFF FAIL`` line when a check does not hold:
@@ -323,6 +345,8 @@ Before it writes ``MANIFEST``, the target checks the views and fails with a
   and the partition's abstract stamp matches its current layout,
 * sign-off's netlists equal the flow's ``6_final.v``, and every loaded net
   of the flat design has parasitics,
+* every SDC view creates exactly the clocks of its level and neither
+  sources a file nor names ``/opt/signoff``,
 * the abstracts have their supply pins and obstructions, every port is a
   pin of each abstract and Liberty view, and the SS clock-to-output is
   larger than the FF one.
@@ -332,7 +356,11 @@ file that it was made from. ``scripts/handoff_manifest.py verify``
 compares a manifest with the views and layouts as they are.
 ``make test-handoff`` gives it a manifest in which the bridge's abstract is
 recorded as made from an earlier top database, and passes only when the
-check rejects it.
+check rejects it. It also reads back two partition SDCs in
+``tests/cases/handoff/``, ``sourced_helper.sdc``, which sources
+``/opt/signoff/sdc.tcl``, and ``unknown_port.sdc``, which names a port
+that the partition lacks, and passes only when the read-back rejects each
+with its expected ``HANDOFF FAIL`` line.
 
 Open items
 ==========
@@ -351,7 +379,5 @@ figure.
 * The thinnest margins are the partition's setup at SS (+1.5 ps) and the
   bridge's hold at SS (+5.9 ps). Both rest on typical-only SRAM timing
   views with a 10% derate, so they are estimates.
-* The constraints source ``/opt/signoff/sdc.tcl``, described in the
-  hand-off views above.
 * The SPEF files of the three corners are identical, since the kit has one
   set of extraction rules.

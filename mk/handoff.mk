@@ -12,7 +12,7 @@ CORNER_slow    := SS
 CORNER_typical := TT
 CORNER_fast    := FF
 
-.PHONY: handoff handoff-views test-handoff
+.PHONY: handoff handoff-views test-handoff test-handoff-sdc test-handoff-manifest
 
 # The layouts are taken as signed off and never rebuilt here, so no
 # view depends on a flow target. The manifest check compares every
@@ -51,15 +51,11 @@ $(eval $(call handoff_copy,xdb_bridge.gds,$(BRIDGE)/6_final.gds))
 $(eval $(call handoff_copy,xdb_port.v,$(PORT_NETLIST)))
 $(eval $(call handoff_copy,xdb_bridge.v,$(BRIDGE_NETLIST)))
 $(eval $(call handoff_copy,xdb_port.lef,$(PORT)/views/xdb_port.lef))
-$(eval $(call handoff_copy,sdc.tcl,$(SDC_HELPER)))
 
 $(foreach role,$(HANDOFF_ROLES), \
   $(eval $(call handoff_copy,xdb_port_$(role).lib,$(PORT)/views/xdb_port_$(role).lib)) \
   $(eval $(call handoff_copy,xdb_port_$(CORNER_$(role)).spef,$(subst %CORNER%,$(CORNER_$(role)),$(PORT_SPEF)))) \
   $(eval $(call handoff_copy,xdb_bridge_$(CORNER_$(role)).spef,$(subst %CORNER%,$(CORNER_$(role)),$(BRIDGE_SPEF)))))
-
-$(foreach level,xdb_port xdb_bridge,$(foreach sdc,func.sdc scan.sdc sdc, \
-  $(eval $(call handoff_copy,$(level).$(sdc),constraints/$(level).$(sdc)))))
 
 # ---------------------------------------------------------------
 # Views made from the layout
@@ -116,11 +112,80 @@ $(HANDOFF_LIBS): $(HANDOFF)/xdb_bridge_%.lib: $(HANDOFF)/stamps/xdb_bridge_%.lib
 
 HANDOFF_VIEWS += $(HANDOFF_LIBS)
 
+# ---------------------------------------------------------------
+# Constraints written out
+# ---------------------------------------------------------------
+# The project's SDC of each mode is read on the level's netlist and
+# written back by OpenSTA, with every port delay a number against a
+# named reference register. The bridge is read with the partitions by
+# their Liberty views, as sign-off reads it. A view is kept only when
+# plain sta reads it back from a scratch folder that holds the netlist,
+# its typical SPEF and Liberty and the SDC, and gets the writer's
+# typical slacks.
+HANDOFF_MODES := func scan
+HANDOFF_READ  := $(HANDOFF_LOGS)/read
+TYPICAL_LIBS   = $(sort $(wildcard $(CHECK_LIBS)/asap7sc7p5t_*_LVT_TT_*.lib $(CHECK_LIBS)/asap7sc7p5t_*_SLVT_TT_*.lib \
+  $(CHECK_LIBS)/asap7sc7p5t_*_RVT_TT_*.lib)) $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeregfile_128x64,$(CHECK_LIBS)/$(macro).lib)
+
+sdc_netlist_xdb_port     = $(PORT_NETLIST)
+sdc_netlist_xdb_bridge   = $(BRIDGE_NETLIST)
+sdc_spef_xdb_port        = $(PORT_SPEF)
+sdc_spef_xdb_bridge      = $(BRIDGE_SPEF)
+sdc_clocks_xdb_port      = clk
+sdc_clocks_xdb_bridge    = clk pclk
+sdc_port_libs_xdb_bridge = $(foreach role,$(HANDOFF_ROLES),$(PORT)/views/xdb_port_$(role).lib)
+sdc_read_libs_xdb_bridge = xdb_port_typical.lib=$(PORT)/views/xdb_port_typical.lib
+
+# $(call handoff_sdc,LEVEL,MODE)
+define handoff_sdc
+$(HANDOFF)/stamps/$(1).$(2).sdc: FORCE
+	$$(call handoff_sources,$(sdc_netlist_$(1)) $(foreach corner,$(CORNER_slow) $(CORNER_typical) $(CORNER_fast),$(subst %CORNER%,$(corner),$(sdc_spef_$(1)))) \
+	  $(sdc_port_libs_$(1)) constraints/$(1).$(2).sdc constraints/$(1).sdc $(SDC_HELPER) \
+	  scripts/handoff_sdc.tcl scripts/handoff_sdc_read.tcl scripts/handoff_sdc_read.sh)
+
+$(HANDOFF)/$(1).$(2).sdc: $(HANDOFF)/stamps/$(1).$(2).sdc
+	$$(call handoff_run,$(1).$(2).sdc,{ HANDOFF_TOP=$(1) HANDOFF_MODE=$(2) HANDOFF_NETLIST=$(sdc_netlist_$(1)) \
+	  HANDOFF_SPEF=$(sdc_spef_$(1)) HANDOFF_PORT_LIB=$(PORT)/views/xdb_port_%ROLE%.lib LIB_DIR=$(CHECK_LIBS) \
+	  HANDOFF_SDC=$$@.part HANDOFF_FIGURES=$$@.figures timeout 3600 sta -no_init -exit scripts/handoff_sdc.tcl \
+	  && scripts/handoff_sdc_read.sh --dir $(HANDOFF_READ)/$(1).$(2) --top $(1) --clocks "$(sdc_clocks_$(1))" \
+	    --sdc $$@.part --figures $$@.figures $(1).v=$(sdc_netlist_$(1)) $(sdc_read_libs_$(1)) \
+	    $(if $(sdc_spef_$(1)),$(1).spef=$(subst %CORNER%,$(CORNER_typical),$(sdc_spef_$(1)))) \
+	    $$(foreach library,$$(TYPICAL_LIBS),$$(notdir $$(library))=$$(library)); })
+	@rm -f $$@.figures
+
+HANDOFF_VIEWS += $(HANDOFF)/$(1).$(2).sdc
+endef
+
+$(foreach level,xdb_port xdb_bridge,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
 handoff-views: $(HANDOFF_VIEWS)
 
 # ---------------------------------------------------------------
-# Bad case
+# Bad cases
 # ---------------------------------------------------------------
+test-handoff: test-handoff-sdc test-handoff-manifest
+
+# Two partition SDCs that the read-back must reject: one still takes
+# its port delays from sign-off's helper by its installed path, the
+# other names a port that the netlist lacks, which OpenSTA only warns
+# about.
+SDC_CASES   := sourced_helper unknown_port
+CASE_sourced_helper := line [0-9]* sources /opt/signoff/sdc.tcl, which is not in the hand-off
+CASE_unknown_port   := not read: 1 warnings, the first: Warning [0-9]*: unknown_port.sdc line [0-9]*, port 's_ig_valid_q' not found
+
+test-handoff-sdc:
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(foreach case,$(SDC_CASES), \
+	if scripts/handoff_sdc_read.sh --dir $(HANDOFF_READ)/case_$(case) --top xdb_port --clocks clk \
+	    --sdc tests/cases/handoff/$(case).sdc xdb_port.v=$(PORT_NETLIST) \
+	    $(foreach library,$(TYPICAL_LIBS),$(notdir $(library))=$(library)) > $(HANDOFF_LOGS)/case_$(case).log 2>&1; then \
+	  cat $(HANDOFF_LOGS)/case_$(case).log; echo "handoff: read back its bad SDC $(case).sdc"; exit 1; \
+	elif grep "^HANDOFF FAIL $(case).sdc: $(CASE_$(case))" $(HANDOFF_LOGS)/case_$(case).log; then \
+	  echo "handoff: rejected its bad SDC $(case).sdc as it must"; \
+	else \
+	  tail -20 $(HANDOFF_LOGS)/case_$(case).log; echo "handoff: $(case).sdc failed without the expected line"; exit 1; \
+	fi;)
+
 # The case records the top's abstract as made from an earlier top
 # database. The manifest check must reject it.
 HANDOFF_CASE := tests/cases/handoff/earlier_top_database.txt
@@ -128,7 +193,7 @@ HANDOFF_CASE := tests/cases/handoff/earlier_top_database.txt
 $(HANDOFF)/MANIFEST:
 	$(MAKE) --no-print-directory handoff
 
-test-handoff: $(HANDOFF)/MANIFEST
+test-handoff-manifest: $(HANDOFF)/MANIFEST
 	@mkdir -p $(HANDOFF_LOGS)
 	@awk 'FNR == NR { if ($$1 == "from") earlier = $$0; next } \
 	  $$1 == "from" && $$2 == "$(BRIDGE_DB)" { print earlier; next } { print }' \

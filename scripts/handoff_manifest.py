@@ -17,7 +17,8 @@ import sys
 
 LEVELS = ("xdb_port", "xdb_bridge")
 ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
-SDC_HELPER = "/opt/signoff/sdc.tcl"
+MODES = ("func", "scan")
+CLOCKS = {"xdb_port": ["clk"], "xdb_bridge": ["clk", "pclk"]}
 VERDICTS = ("PASS", "OPEN")
 
 # Supply pin layer and top obstruction layer of each abstract
@@ -105,9 +106,14 @@ def view_table(out):
         for corner in ROLES:
             table.append(View(f"{level}_{corner}.spef", level, copy=f"{signoff}/parasitics/{corner}.spef",
                               ties=[f"{signoff}/layout/final.odb"]))
-        for part in ("func.sdc", "scan.sdc", "sdc"):
-            table.append(View(f"{level}.{part}", level, copy=f"constraints/{level}.{part}"))
-    table.append(View("sdc.tcl", "both", copy=SDC_HELPER))
+        # The bridge is read with the partitions by their Liberty views
+        spefs = [f"{signoff}/parasitics/{corner}.spef" for corner in ROLES]
+        partition = [f"build/xdb_port/views/xdb_port_{role}.lib" for role in ROLES.values()] * (level == "xdb_bridge")
+        for mode in MODES:
+            table.append(View(f"{level}.{mode}.sdc", level,
+                              ties=[f"{signoff}/layout/final.v"] + spefs + partition
+                              + [f"constraints/{level}.{mode}.sdc", f"constraints/{level}.sdc"],
+                              record=f"{out}/sources/{level}.{mode}.sdc"))
 
     table.append(View("xdb_port.lef", "xdb_port", copy="build/xdb_port/views/xdb_port.lef",
                       ties=["build/xdb_port/6_final.odb"]))
@@ -455,6 +461,21 @@ def write(out):
                 head = handle.read(4096)
             if not re.search(rf'^\*DESIGN "{level}"', head, re.M):
                 fail(f"{level}_{corner}.spef: no *DESIGN \"{level}\"")
+
+    # Written constraints, which the target has read back in plain sta
+    for level in LEVELS:
+        for mode in MODES:
+            name = f"{level}.{mode}.sdc"
+            with open(f"{out}/{name}") as handle:
+                text = handle.read()
+            if re.search(r"^\s*source\b|/opt/signoff", text, re.M):
+                fail(f"{name}: sources a file outside the hand-off")
+            clocks = sorted(re.findall(r"^create_clock -name (\S+)", text, re.M))
+            if clocks != CLOCKS[level]:
+                fail(f"{name}: clocks {' '.join(clocks)}, expected {' '.join(CLOCKS[level])}")
+            delays = len(re.findall(r"^set_(?:input|output)_delay ", text, re.M))
+            references = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", text)))
+            print(f"{name}: clocks {' '.join(clocks)}, {delays} port delays, reference pins {' '.join(references) or 'none'}")
 
     clock_to_output = {}
     for level in LEVELS:

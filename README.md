@@ -169,9 +169,11 @@ reason. Status of the release run (`runs/release_1_0.rst`):
   specification allows there (Scan and test). A functional-mode reset
   lasts at least two edges inside the block, and by the second the stage
   ahead is clear, so such a reset cannot show that mutant.
-- The hand-off constraints source `/opt/signoff/sdc.tcl` by that path for
-  the port budgets' clock reference; a chip timing session must provide
-  it there (a copy is in the hand-off) or change the line.
+- The hand-off SDC views name one reference register for each clock,
+  picked with the three corners loaded, while sign-off picks one at each
+  corner, so at one corner its arrival can sit further from the mean
+  than that of sign-off's pick. The offset has not been measured on the
+  final layouts.
 - The SPEF of the three corners are identical, since the kit has one set
   of extraction rules; corners differ only in the cell Liberty.
 - The locked cell limits (48,000 and 22,000) stand at twice the statement
