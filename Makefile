@@ -14,8 +14,10 @@ OPENROAD := openroad -no_init -exit
 YOSYS    := yosys
 PORT     := build/xdb_port
 BRIDGE   := build/xdb_bridge
-# The top's ECO routes every signal wire again: eight threads pinned
-BRIDGE_ECO_THREADS := 8
+# The top's routing and its ECO, which routes every signal wire again,
+# run on eight threads, pinned
+BRIDGE_ROUTE_THREADS := 8
+BRIDGE_ECO_THREADS   := 8
 
 .PHONY: all model signoff handoff ci ci-signoff-bridge ci-signoff-port ci-early-port ci-early-bridge ci-flow test-floorplan-check FORCE \
         synth-port floorplan-port pdn-port place-port cts-port route-port eco-port finish-port abstract-port \
@@ -241,7 +243,7 @@ $(BRIDGE)/stamps/route.sha: $(BRIDGE)/4_cts.odb FORCE
 	$(call hash,$(BRIDGE)/4_cts.odb $(BRIDGE_VIEWS) $(BRIDGE_SDC) flow/route_bridge.tcl)
 
 $(BRIDGE)/5_route.odb: $(BRIDGE)/stamps/route.sha
-	$(call run,xdb_bridge,5_route,$(OPENROAD) flow/route_bridge.tcl)
+	$(call run,xdb_bridge,5_route,THREADS=$(BRIDGE_ROUTE_THREADS) $(OPENROAD) flow/route_bridge.tcl)
 
 $(BRIDGE)/stamps/eco.sha: $(BRIDGE)/5_route.odb FORCE
 	$(call hash,$(BRIDGE)/5_route.odb $(BRIDGE_VIEWS) $(BRIDGE_SDC) flow/eco.tcl)
@@ -326,19 +328,21 @@ test-floorplan-check: $(PORT)/4_cts.odb
 # ---------------------------------------------------------------
 # The partition's sign-off runs beside the top's build, since neither
 # reads the other. The top's run waits for it, because its level check
-# needs the partition's verdict. The own checks read the final netlists
-# and parasitics that sign-off writes. Each part runs even when an
-# earlier one failed; the target fails if any part failed.
+# needs the partition's verdict. Both runs record their figures in
+# runs/signoff.csv, which is then committed with the layouts' commit.
+# The own checks read the final netlists and parasitics that sign-off
+# writes. Each part runs even when an earlier one failed; the target
+# fails if any part failed.
 signoff: finish-port abstract-port pictures-port
 	@mkdir -p build/signoff
 	@status=0; \
-	( signoff run signoff/xdb_port.toml -j 8 --out build/signoff/xdb_port > build/signoff/xdb_port.log 2>&1; \
+	( signoff run signoff/xdb_port.toml -j 8 --record --out build/signoff/xdb_port > build/signoff/xdb_port.log 2>&1; \
 	  echo $$? > build/signoff/xdb_port.status ) & \
 	$(MAKE) finish-bridge pictures-bridge || status=1; \
 	wait; cat build/signoff/xdb_port.log; \
 	[ "$$(cat build/signoff/xdb_port.status)" = 0 ] || status=1; \
-	signoff run signoff/xdb_bridge.toml -j 8 --out build/signoff/xdb_bridge || status=1; \
-	$(MAKE) -k xstate scan-shift flat-timing clock-report area-report ir-top drc-nested || status=1; \
+	signoff run signoff/xdb_bridge.toml -j 8 --record --out build/signoff/xdb_bridge || status=1; \
+	$(MAKE) -k -j 4 xstate scan-shift flat-timing clock-report area-report ir-top drc-nested || status=1; \
 	exit $$status
 
 FORCE:

@@ -78,11 +78,15 @@ timing_summary $report "After global routing"
 # of hold margin here, the signed-off run of the rebuilt partition still
 # missed setup by 4.8 ps at SS and hold by 0.6 ps at FF, one endpoint
 # each; the ECO stage (flow/eco.tcl) mends what is left after routing.
+# Shift paths get the tree stage's 5 ps. Their flops share a leaf, so
+# the whole clock path is common, at the top as well, and at 16 ps about
+# 1,700 of them would take a hold cell for 1 to 3 ps.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 16 -max_buffer_percent 15
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental \
