@@ -34,16 +34,40 @@ xstate:
 # ---------------------------------------------------------------
 # Scan shift, both levels
 # ---------------------------------------------------------------
+# The top's simulation takes about an hour. A level's verdict is kept
+# with the hash of every input, and a run on the same inputs (the flow's
+# final netlist equals sign-off's export) prints that verdict again.
+SCAN_SOURCES := scripts/scan_shift_sim.tcl tests/scan/xdb_scan_tb.sv $(wildcard sim/*.sv)
+
+# $(call scan_shift,TOP,INPUT FILES,OPTIONS)
+define scan_shift
+	@mkdir -p $(CHECKS)/scan/$(1)
+	@sha256sum $(2) $(SCAN_SOURCES) | cut -d " " -f 1 | sha256sum > $(CHECKS)/scan/$(1)/inputs.new
+	@if cmp -s $(CHECKS)/scan/$(1)/inputs.new $(CHECKS)/scan/$(1)/inputs.sha \
+	    && grep -q "^SCAN PASS" $(CHECKS)/scan/$(1)/verdict.log; then \
+	  echo "scan-shift $(1): inputs unchanged since the run of $$(date -r $(CHECKS)/scan/$(1)/verdict.log -u +%H:%M), whose verdict follows"; \
+	  cat $(CHECKS)/scan/$(1)/verdict.log; \
+	else \
+	  rm -f $(CHECKS)/scan/$(1)/inputs.sha $(CHECKS)/scan/$(1)/verdict.log; \
+	  tclsh scripts/scan_shift_sim.tcl -top $(1) -out $(CHECKS)/scan/$(1) $(3) > $(CHECKS)/scan/$(1)/run.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/scan/$(1)/run.log; \
+	  if [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(CHECKS)/scan/$(1)/run.log; then \
+	    mv $(CHECKS)/scan/$(1)/run.log $(CHECKS)/scan/$(1)/verdict.log; \
+	    mv $(CHECKS)/scan/$(1)/inputs.new $(CHECKS)/scan/$(1)/inputs.sha; \
+	  else \
+	    exit 1; \
+	  fi; \
+	fi
+endef
+
 scan-shift: scan-shift-port scan-shift-bridge
 
 scan-shift-port:
-	tclsh scripts/scan_shift_sim.tcl -top xdb_port -out $(CHECKS)/scan/xdb_port \
-	  -netlist $(PORT_NETLIST) -chains $(PORT_CHAINS)
+	$(call scan_shift,xdb_port,$(PORT_NETLIST) $(PORT_CHAINS),-netlist $(PORT_NETLIST) -chains $(PORT_CHAINS))
 
 scan-shift-bridge:
-	tclsh scripts/scan_shift_sim.tcl -top xdb_bridge -out $(CHECKS)/scan/xdb_bridge \
-	  -netlist $(BRIDGE_NETLIST) -netlist $(PORT_NETLIST) \
-	  -chains $(BRIDGE_CHAINS) -partition_chains $(PORT_CHAINS)
+	$(call scan_shift,xdb_bridge,$(BRIDGE_NETLIST) $(PORT_NETLIST) $(BRIDGE_CHAINS) $(PORT_CHAINS),\
+	  -netlist $(BRIDGE_NETLIST) -netlist $(PORT_NETLIST) -chains $(BRIDGE_CHAINS) -partition_chains $(PORT_CHAINS))
 
 # ---------------------------------------------------------------
 # Flat timing and clock figures
