@@ -201,6 +201,13 @@ while shifting, and shifts at 10 ns.
 In functional use ``scan_mode`` and ``scan_en`` are tied to 0. Clock gates
 take their test enable from ``scan_en``.
 
+Each chain follows its clock tree, so the order of the flip-flops changes
+with every layout. The chain files of the hand-off (``scan_chains.txt`` of
+each level) give the order of the signed-off layouts. The spine's two
+chains are not balanced, because chain 17 holds every ``pclk`` register and
+no chain mixes clocks. The partitions' chains are the longest, so chain 16
+adds no shift cycles.
+
 Software
 ========
 
@@ -233,34 +240,36 @@ the modes are ``func`` and ``scan``.
 
 .. table:: Hand-off views
 
-   =========================  =========  ===============================  ==========================================
-   File                       Level      Made by                          Made from
-   =========================  =========  ===============================  ==========================================
-   ``xdb_port.gds``           partition  KLayout in                       ``build/xdb_port/6_final.gds``, signed-off
-                                         ``flow/finish_port.tcl``         layout of 639e09b
-   ``xdb_bridge.gds``         bridge     KLayout in                       ``build/xdb_bridge/6_final.gds``,
-                                         ``flow/finish_bridge.tcl``,      signed-off layout of 639e09b
-                                         partitions merged
-   ``xdb_port.lef``           partition  OpenROAD ``write_abstract_lef``  ``build/xdb_port/6_final.odb``, signed-off
-                                         in ``flow/abstract.tcl``         layout of 639e09b
-   ``xdb_bridge.lef``         bridge     OpenROAD ``write_abstract_lef``  ``build/xdb_bridge/6_final.odb``,
-                                         in ``scripts/handoff_lef.tcl``   signed-off layout of 639e09b
-   ``xdb_port_<role>.lib``    partition  OpenROAD ``write_timing_model``  ``build/xdb_port/6_final.odb`` with the
-                                         in ``flow/abstract.tcl``         flow's own extraction, signed-off layout
-                                                                          of 639e09b
-   ``xdb_bridge_<role>.lib``  bridge     OpenSTA ``write_timing_model``   final netlists and SPEF of both levels,
-                                         in                               linked flat, from the sign-off run of
-                                         ``scripts/handoff_liberty.tcl``  639e09b
-                                         with ``scripts/flat_load.tcl``
-   ``<level>.v``              each       sign-off's export                ``build/signoff/<level>/layout/final.v``,
-                                         (``write_verilog``)              sign-off run of 639e09b
-   ``<level>_<corner>.spef``  each       sign-off's extraction            ``build/signoff/<level>/parasitics/``,
-                                         (``extract_parasitics``)         sign-off run of 639e09b
-   ``<level>.<mode>.sdc``     each       OpenSTA ``write_sdc`` in         ``constraints/<level>.<mode>.sdc`` read on
-                                         ``scripts/handoff_sdc.tcl``      the level's final netlist and SPEF, the
-                                                                          bridge with the partition's Liberty views
-   ``MANIFEST``               both       ``scripts/handoff_manifest.py``  every view above
-   =========================  =========  ===============================  ==========================================
+   ===========================  =========  ===============================  ==========================================
+   File                         Level      Made by                          Made from
+   ===========================  =========  ===============================  ==========================================
+   ``xdb_port.gds``             partition  KLayout in                       ``build/xdb_port/6_final.gds``, signed-off
+                                           ``flow/finish_port.tcl``         layout of 639e09b
+   ``xdb_bridge.gds``           bridge     KLayout in                       ``build/xdb_bridge/6_final.gds``,
+                                           ``flow/finish_bridge.tcl``,      signed-off layout of 639e09b
+                                           partitions merged
+   ``xdb_port.lef``             partition  OpenROAD ``write_abstract_lef``  ``build/xdb_port/6_final.odb``, signed-off
+                                           in ``flow/abstract.tcl``         layout of 639e09b
+   ``xdb_bridge.lef``           bridge     OpenROAD ``write_abstract_lef``  ``build/xdb_bridge/6_final.odb``,
+                                           in ``scripts/handoff_lef.tcl``   signed-off layout of 639e09b
+   ``xdb_port_<role>.lib``      partition  OpenROAD ``write_timing_model``  ``build/xdb_port/6_final.odb`` with the
+                                           in ``flow/abstract.tcl``         flow's own extraction, signed-off layout
+                                                                            of 639e09b
+   ``xdb_bridge_<role>.lib``    bridge     OpenSTA ``write_timing_model``   final netlists and SPEF of both levels,
+                                           in                               linked flat, from the sign-off run of
+                                           ``scripts/handoff_liberty.tcl``  639e09b
+                                           with ``scripts/flat_load.tcl``
+   ``<level>.v``                each       sign-off's export                ``build/signoff/<level>/layout/final.v``,
+                                           (``write_verilog``)              sign-off run of 639e09b
+   ``<level>_<corner>.spef``    each       sign-off's extraction            ``build/signoff/<level>/parasitics/``,
+                                           (``extract_parasitics``)         sign-off run of 639e09b
+   ``<level>.<mode>.sdc``       each       OpenSTA ``write_sdc`` in         ``constraints/<level>.<mode>.sdc`` read on
+                                           ``scripts/handoff_sdc.tcl``      the level's final netlist and SPEF, the
+                                                                            bridge with the partition's Liberty views
+   ``<level>_scan_chains.txt``  each       ``flow/scan_stitch.tcl`` in the  ``build/<level>/scan_chains.txt``, chain
+                                           tree stage                       order of the signed-off layout
+   ``MANIFEST``                 both       ``scripts/handoff_manifest.py``  every view above
+   ===========================  =========  ===============================  ==========================================
 
 The netlists are sign-off's export rather than the flow's ``6_final.v``,
 because sign-off extracted the SPEF from the database of that same export

@@ -85,7 +85,7 @@ port.
 
 Scan chains 4P to 4P+3 run through ``u_portP``. Chain 16 holds the spine's
 ``clk`` registers and chain 17 its ``pclk`` registers. In the RTL the scan
-outputs are tied to 0. The chains are stitched after placement, and in
+outputs are tied to 0. The chains are stitched during layout, and in
 functional mode the scan outputs then follow the last flip-flop of each chain,
 so their value is not defined.
 

@@ -517,9 +517,12 @@ file's model has the wrong ports. For IR analysis each ``fakeram7_256x32`` and
 Scan and test
 =============
 
-Flip-flops are replaced by scan flip-flops after synthesis and stitched by
-location after placement: four chains per partition and, in the spine, one
-chain of ``clk`` registers and one of ``pclk`` registers. The reset
+Flip-flops are replaced by scan flip-flops after synthesis: four chains per
+partition and, in the spine, one chain of ``clk`` registers and one of
+``pclk`` registers. The chains are stitched by location after placement and
+again after the clock tree, which orders each chain along the tree so that
+consecutive flip-flops share a leaf buffer. A shift path then has its whole
+clock path in common and meets hold without delay cells. The reset
 synchronizers and the first stages of the clock-domain synchronizers are left
 out of the chains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 ``xdb_clock_gate``, with their test enable on ``scan_en``. ``scan_mode`` holds

@@ -51,6 +51,8 @@ $(eval $(call handoff_copy,xdb_bridge.gds,$(BRIDGE)/6_final.gds))
 $(eval $(call handoff_copy,xdb_port.v,$(PORT_NETLIST)))
 $(eval $(call handoff_copy,xdb_bridge.v,$(BRIDGE_NETLIST)))
 $(eval $(call handoff_copy,xdb_port.lef,$(PORT)/views/xdb_port.lef))
+$(eval $(call handoff_copy,xdb_port_scan_chains.txt,$(PORT)/scan_chains.txt))
+$(eval $(call handoff_copy,xdb_bridge_scan_chains.txt,$(BRIDGE)/scan_chains.txt))
 
 $(foreach role,$(HANDOFF_ROLES), \
   $(eval $(call handoff_copy,xdb_port_$(role).lib,$(PORT)/views/xdb_port_$(role).lib)) \

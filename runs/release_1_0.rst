@@ -2,8 +2,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged ``release-1.0``. Its layouts, sign-off verdicts, own checks,
-budgets and hand-off views come from one run of ``make signoff``, ``make
+Release 1.0 is the layouts of commit 639e09b with the documents of commit
+5e33251. Its layouts, sign-off verdicts, own checks, budgets and hand-off
+views come from one run of ``make signoff``, ``make
 budgets`` and ``make handoff`` in a clean checkout of commit 639e09b, with
 an empty build folder, on 2026-12-25. The commits after 639e09b change
 documents, run records, the reasons of the pending list, the recorded

@@ -99,6 +99,8 @@ def view_table(out):
         flow = f"build/{level}"
         signoff = f"build/signoff/{level}"
         table.append(View(f"{level}.gds", level, copy=f"{flow}/6_final.gds"))
+        table.append(View(f"{level}_scan_chains.txt", level, copy=f"{flow}/scan_chains.txt",
+                          ties=[f"{flow}/6_final.odb"]))
         # Sign-off extracted the parasitics from the database of its own
         # export, which must equal the flow's netlist
         table.append(View(f"{level}.v", level, copy=f"{signoff}/layout/final.v",
