@@ -21,7 +21,7 @@ PARTITIONS     := u_port0 u_port1 u_port2 u_port3
 CLOCK_TAPS     ?= u_port*/clk htree_tap*/Y
 FLAT_CLOCKS    ?= propagated
 
-.PHONY: ir-top drc-nested xstate scan-shift scan-shift-port scan-shift-bridge flat-timing clock-report \
+.PHONY: ir-top ir-flat drc-nested xstate scan-shift scan-shift-port scan-shift-bridge flat-timing clock-report \
         area-report placed-views scan-shift-placed flat-timing-placed \
         area-report-placed test-checks
 
@@ -116,6 +116,30 @@ ir-top:
 	  IR_ACTIVITY=0.2 LIB_DIR=$(CHECK_LIBS) openroad -no_init -exit scripts/ir_top.tcl > $(CHECKS)/ir/ir_top.log 2>&1; \
 	status=$$?; grep -E "^(VDD|VSS|IR )" $(CHECKS)/ir/ir_top.log \
 	  || { echo "IR FAIL: no verdict, see $(CHECKS)/ir/ir_top.log"; exit 1; }; exit $$status
+
+# ---------------------------------------------------------------
+# Flat drop of the top with its partitions' cells
+# ---------------------------------------------------------------
+# Every cell and grid shape of each partition copy is placed into the
+# top, and each cell draws its power from its own level's sign-off
+# report. A cell may drop 2% of the supply over both grids, and the
+# top's own grid 0.8%: at the partitions' M5 straps and at its own
+# cells. The supply is that of the TT corner, at which sign-off gives
+# power.
+IR_SUPPLY ?= 0.7
+
+ir_flat_session = IR_TOP_DB=$(IR_TOP_DB) IR_PORT_DB=$(PORT_DB) \
+  IR_TOP_POWER=$(BRIDGE_OUT)/power/instances.tsv IR_PORT_POWER=$(PORT_OUT)/power/instances.tsv \
+  IR_SUPPLY=$(IR_SUPPLY) IR_LIMIT_PCT=2.0 IR_TOP_LIMIT_PCT=0.8 \
+  timeout 7200 openroad -threads $(THREADS) -no_init -exit scripts/ir_flat.tcl
+
+ir-flat:
+	@mkdir -p $(CHECKS)/ir_flat
+	@IR_OUT=$(CHECKS)/ir_flat $(ir_flat_session) > $(CHECKS)/ir_flat/ir_flat.log 2>&1; \
+	status=$$?; grep -E "^FLATIR" $(CHECKS)/ir_flat/ir_flat.log; \
+	grep -q -E "^FLATIR (PASS|FAIL)" $(CHECKS)/ir_flat/ir_flat.log \
+	  || { tail -20 $(CHECKS)/ir_flat/ir_flat.log; echo "FLATIR FAIL: no verdict, status $$status, see $(CHECKS)/ir_flat/ir_flat.log"; exit 1; }; \
+	exit $$status
 
 # ---------------------------------------------------------------
 # Sign-off's top DRC leaves the SRAMs inside the partitions empty, while
@@ -214,6 +238,9 @@ test-checks: $(AREA_CASE_DB)
 	    IR_PARTITION_MW=$(IR_PARTITION_MW) IR_ACTIVITY=0.2 LIB_DIR=$(CHECK_LIBS) \
 	    openroad -no_init -exit scripts/ir_top.tcl,\
 	  ^IR FAIL: VDD drop)
+	$(call expect_failure,ir-flat,\
+	  IR_CASE=tests/cases/ir/m6_cut_over_partition.tcl IR_OUT=$(CASES)/ir_flat $(ir_flat_session),\
+	  ^FLATIR FAIL VDD: .*partition M5)
 	$(call expect_failure,drc-nested,\
 	  $(drc_nested) --violations tests/cases/drc/marker_on_spine.txt,\
 	  ^NESTED FAIL: 1 of 2 M4.W.3 markers lie outside)
