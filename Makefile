@@ -331,7 +331,7 @@ signoff: finish-port abstract-port pictures-port
 	wait; cat build/signoff/xdb_port.log; \
 	[ "$$(cat build/signoff/xdb_port.status)" = 0 ] || status=1; \
 	signoff run signoff/xdb_bridge.toml -j 8 --out build/signoff/xdb_bridge || status=1; \
-	$(MAKE) -k xstate scan-shift flat-timing clock-report area-report ir-top drc-nested || status=1; \
+	$(MAKE) -k xstate scan-shift flat-timing clock-report area-report ir-flat drc-nested || status=1; \
 	exit $$status
 
 FORCE:

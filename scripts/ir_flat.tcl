@@ -111,9 +111,22 @@ foreach name {VDD VSS} {
 # Each cell of the partition becomes a top instance named after its
 # copy, with the copy's transform applied after its own. The partition
 # instances lose their supply pins, so that the only current in each
-# copy is that of its own cells.
+# copy is that of its own cells. Cells without a signal pin are left
+# out at both levels: their supply pins lie on the M1 rails and carry
+# no current, and the partition's fillers alone would add about 260,000
+# nodes to each copy.
 proc is_supply {iterm} {
   return [expr {[[$iterm getMTerm] getSigType] in {POWER GROUND}}]
+}
+
+# Taps, fillers and decaps have no signal pin and draw no current
+proc has_signal {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Point and box of the partition in the top's coordinates
@@ -135,6 +148,7 @@ proc box_to_top {partition x1 y1 x2 y2} {
 
 set unplaced {}
 set port_cells 0
+set physical 0
 foreach partition $partitions {
   set copy_of([$partition getName]) $partition
   if {![$partition isPlaced]} {
@@ -151,6 +165,10 @@ foreach partition $partitions {
   set parent [$partition getTransform]
   set prefix [$partition getName]
   foreach inst [$port getInsts] {
+    if {![has_signal [$inst getMaster]]} {
+      incr physical
+      continue
+    }
     set master [$db findMaster [[$inst getMaster] getName]]
     if {$master eq "NULL"} {
       flat_fail "no master [[$inst getMaster] getName] in the top's libraries"
@@ -178,7 +196,7 @@ foreach partition $partitions {
     incr port_cells
   }
 }
-puts "FLATIR $port_cells cells of [llength $partitions] copies of $port_name placed ([elapsed])"
+puts "FLATIR $port_cells cells of [llength $partitions] copies of $port_name placed, $physical without a signal pin left out ([elapsed])"
 
 # ---------------------------------------------------------------
 # Partition grid
@@ -273,14 +291,27 @@ if {[info exists ::env(IR_CASE)] && $::env(IR_CASE) ne ""} {
 # ---------------------------------------------------------------
 # Power from sign-off's instance reports
 # ---------------------------------------------------------------
+# The columns are found by name, and the power column must state its
+# unit. Names are compared without their escapes, which the database
+# keeps and sign-off's reports drop.
 proc read_power {file} {
   set handle [open $file r]
-  set header [split [gets $handle] \t]
-  set name_column [lsearch -exact $header instance]
-  set power_column [lsearch -exact $header total_mw]
+  set header [split [string tolower [gets $handle]] \t]
+  set name_column -1
+  foreach name {instance name} {
+    if {[set name_column [lsearch -exact $header $name]] >= 0} {
+      break
+    }
+  }
+  set power_column -1
+  foreach {name scale} {total_mw 1e-3 power_mw 1e-3 total_w 1.0 power_w 1.0} {
+    if {[set power_column [lsearch -exact $header $name]] >= 0} {
+      break
+    }
+  }
   if {$name_column < 0 || $power_column < 0} {
     close $handle
-    flat_fail "$file has no instance and total_mw columns: $header"
+    flat_fail "$file has no instance column or no total power column in mW or W: $header"
   }
   set powers [dict create]
   while {[gets $handle line] >= 0} {
@@ -290,7 +321,7 @@ proc read_power {file} {
       close $handle
       flat_fail "unparsed line in $file: $line"
     }
-    dict set powers [lindex $fields $name_column] [expr {$power * 1e-3}]
+    dict set powers [string map {\\ ""} [lindex $fields $name_column]] [expr {$power * $scale}]
   }
   close $handle
   if {![dict size $powers]} {
@@ -300,17 +331,6 @@ proc read_power {file} {
 }
 set port_power [read_power $::env(IR_PORT_POWER)]
 set top_power  [read_power $::env(IR_TOP_POWER)]
-
-# A cell with a signal pin must have its row. Taps, fillers and decaps
-# have none and draw no current.
-proc has_signal {master} {
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      return 1
-    }
-  }
-  return 0
-}
 
 proc supplied {inst} {
   set nets {}
@@ -338,12 +358,21 @@ foreach inst [$top getInsts] {
   set name [$inst getName]
   if {[regexp {^([^/]+)/(.*)$} $name -> prefix cell] && [info exists copy_of($prefix)]} {
     set level port
-    set key $cell
+    set key [string map {\\ ""} $cell]
     set powers $port_power
   } else {
     set level top
-    set key $name
+    set key [string map {\\ ""} $name]
     set powers $top_power
+  }
+  if {![has_signal $master]} {
+    foreach iterm [$inst getITerms] {
+      if {[is_supply $iterm] && [$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    incr physical
+    continue
   }
   if {![$inst isPlaced]} {
     lappend unplaced $name
@@ -353,14 +382,11 @@ foreach inst [$top getInsts] {
     lappend unsupplied $name
     continue
   }
-  if {[dict exists $powers $key]} {
-    set power [dict get $powers $key]
-  } elseif {[has_signal $master]} {
+  if {![dict exists $powers $key]} {
     lappend unpowered $name
     continue
-  } else {
-    set power 0.0
   }
+  set power [dict get $powers $key]
   psm::set_inst_power $inst $scene $power
   set total($level) [expr {$total($level) + $power}]
 }
@@ -372,8 +398,8 @@ foreach {label list} [list unplaced $unplaced "without both supplies" $unsupplie
     flat_fail "[llength $list] instances $label, first [lindex $list 0]"
   }
 }
-puts [format "FLATIR power: top cells %.2f mW, partition cells %.2f mW (%.2f mW a copy)" \
-  [expr {1e3 * $total(top)}] [expr {1e3 * $total(port)}] [expr {1e3 * $total(port) / [llength $partitions]}]]
+puts [format "FLATIR power: top cells %.2f mW, partition cells %.2f mW (%.2f mW a copy), %d cells without a signal pin left out" \
+  [expr {1e3 * $total(top)}] [expr {1e3 * $total(port)}] [expr {1e3 * $total(port) / [llength $partitions]}] $physical]
 
 # ---------------------------------------------------------------
 # Drop on each supply

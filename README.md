@@ -50,7 +50,7 @@ are estimates.
 | Insertion, root to any flop | <= 600 ps | 509.6 ps flat at SS |
 | Hold buffers | < 10% of cell area | top 4.70%, partition 9.33% (`make area-report`) |
 | SLVT share | <= 35% of cells | top 0.03%, partition 0.04% (`make area-report`) |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.57% at sign-off; top 0.57% on VDD and 0.29% on VSS by `make ir-top` (sign-off's figure is a `tool:` row) |
+| Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.57% at sign-off; top 0.57% on VDD and 0.29% on VSS by `make ir-top` (sign-off's figure is a `tool:` row); both levels flat by `make ir-flat` on the placed top, 1.05% at the worst cell and 0.58% at the partitions' M5 straps (`runs/flat_ir.rst`) |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches (top sign-off, every module) |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 in control at both levels |
 | Partition port budgets | rebuilt budgets within those the partition was built to | `make budgets` passes: 36 groups over 4 copies, least margins 1.3 ps (input hold) and 18.6 ps (setup) |
@@ -115,7 +115,8 @@ targets:
 | `make model` | both Murphi models (outside CI) |
 | `make xstate` | four-state reset simulation in Icarus |
 | `make scan-shift`, `flat-timing`, `clock-report`, `area-report` | own checks on the final layout |
-| `make ir-top` | drop of the top's own grid, which stands in for sign-off's `ir` at the top (see Open items) |
+| `make ir-flat` | drop of the top with every cell and grid shape of the four partition copies placed into it, at sign-off's instance powers, which stands in for sign-off's `ir` at the top (see Open items) |
+| `make ir-top` | drop of the top's own grid with each partition loaded at one node |
 | `make drc-nested` | the top's M4.W.3 markers against the partitions' SRAM footprints, which stands in for sign-off's `drc` at the top (see Open items) |
 | `make eco-port`, `make eco-bridge` | timing, slew and capacitance ECO on the routed database, a copy when nothing needs repair |
 | `make test-checks`, `make test-floorplan-check`, `make test-budgets`, `make test-handoff` | each own check on its bad input, expected to fail |
@@ -133,8 +134,13 @@ reason. Status of the release run (`runs/release_1_0.rst`):
   at the one point of its M5 pin straps nearest its centre, which reads
   30.5 mV (4.36%) on VDD and 28.0 mV (4.00%) on VSS there. The partition's abstract already gives all 15 M5 straps
   as pin shapes and every M6 strap lands on them, so no change of the
-  abstract spreads the load (`runs/closure.rst`). `make ir-top`, which
-  judges every other node of the top's grid, stands in: 0.57% on VDD and 0.29% on VSS against 0.8%.
+  abstract spreads the load (`runs/closure.rst`). `make ir-flat` stands
+  in. It places every cell and grid shape of the four copies into the top,
+  so that each partition draws its current through its own grid and the
+  top's M6 and M7 straps, and it holds every cell to 2% and the
+  partitions' M5 straps and the top's cells to 0.8% (`runs/flat_ir.rst`).
+  On the release run `make ir-top`, which leaves the partitions' nodes
+  out, gave 0.57% on VDD and 0.29% on VSS.
 - **Top, `drc` M4.W.3 (`tool:` row).** 1,076 markers, each the M4
   enclosure of a partition grid via onto an SRAM's M4 supply bar. The SRAMs
   have no layout; the partition's own run takes their empty cells as their
