@@ -128,8 +128,16 @@ ir-top:
 # power.
 IR_SUPPLY ?= 0.7
 
+# Sign-off adds [power] macro_mw to each macro instance in its drop
+# analysis but not in power/instances.tsv, so the flat run adds it too
+macro_mw = $(shell python3 -c "import tomllib; print(' '.join(f'{k} {v}' for f in '$(1)'.split() \
+  for k, v in tomllib.load(open(f, 'rb')).get('power', {}).get('macro_mw', {}).items()))")
+IR_PORT_MACRO_MW ?= $(call macro_mw,signoff/xdb_port.limits.toml signoff/xdb_port.toml)
+IR_TOP_MACRO_MW  ?= $(call macro_mw,signoff/xdb_bridge.limits.toml signoff/xdb_bridge.toml)
+
 ir_flat_session = IR_TOP_DB=$(IR_TOP_DB) IR_PORT_DB=$(PORT_DB) \
   IR_TOP_POWER=$(BRIDGE_OUT)/power/instances.tsv IR_PORT_POWER=$(PORT_OUT)/power/instances.tsv \
+  IR_PORT_MACRO_MW="$(IR_PORT_MACRO_MW)" IR_TOP_MACRO_MW="$(IR_TOP_MACRO_MW)" \
   IR_SUPPLY=$(IR_SUPPLY) IR_LIMIT_PCT=2.0 IR_TOP_LIMIT_PCT=0.8 \
   timeout 7200 openroad -threads $(THREADS) -no_init -exit scripts/ir_flat.tcl
 

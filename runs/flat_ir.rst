@@ -27,7 +27,10 @@ current and the fillers would add about a million nodes.
 
 Each cell takes its total power from its own level's sign-off report,
 ``power/instances.tsv`` of ``$(PORT_OUT)`` for the copies and of
-``$(BRIDGE_OUT)`` for the top's cells. No Liberty is read, so that the
+``$(BRIDGE_OUT)`` for the top's cells. That file gives each SRAM its
+Liberty power only (2.8 to 5.5 mW), while sign-off's drop analysis adds
+the level's ``[power] macro_mw`` to each instance of the macro, so the
+check adds it too. The copy's cells then sum to sign-off's 53.66 mW. No Liberty is read, so that the
 timer adds no power of its own. Each rail is fed at the top's 36 M7 pin
 straps, as sign-off feeds it, at 0.7 V, the supply of the TT corner at
 which sign-off's power runs. The resistances are the database's. A probe
@@ -102,10 +105,9 @@ Not run
 -------
 
 * ``make ir-flat`` on the top's final database with both sign-off
-  instance reports. The format of ``power/instances.tsv`` was not seen,
-  so the columns are read by name (``instance`` or ``name``, and
-  ``total_mw``, ``power_mw``, ``total_w`` or ``power_w``), and any other
-  header fails the check.
+  instance reports. The top's report did not exist. The partition's
+  columns (``instance``, ``cell``, ``internal_w``, ``switching_w``,
+  ``leakage_w``, ``total_w``) are read by name.
 * ``make test-checks`` as a whole. Its ``ir-flat`` case reads the same
   files as ``make ir-flat``.
 * The passing trial ran before the top's cells without a signal pin were

@@ -332,6 +332,15 @@ proc read_power {file} {
 set port_power [read_power $::env(IR_PORT_POWER)]
 set top_power  [read_power $::env(IR_TOP_POWER)]
 
+# Each level's [power] macro_mw, master and mW in pairs, which sign-off
+# adds to each instance of the macro in its own drop analysis
+foreach {level name} {port IR_PORT_MACRO_MW top IR_TOP_MACRO_MW} {
+  set macro_mw($level) [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  if {[llength $macro_mw($level)] % 2} {
+    flat_fail "$name is not pairs of master and mW: $macro_mw($level)"
+  }
+}
+
 proc supplied {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -387,6 +396,9 @@ foreach inst [$top getInsts] {
     continue
   }
   set power [dict get $powers $key]
+  if {[dict exists $macro_mw($level) [$master getName]]} {
+    set power [expr {$power + 1e-3 * [dict get $macro_mw($level) [$master getName]]}]
+  }
   psm::set_inst_power $inst $scene $power
   set total($level) [expr {$total($level) + $power}]
 }
