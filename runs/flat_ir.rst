@@ -81,6 +81,33 @@ The table below sets the trial beside the release figures.
    VSS     0.29% (top nodes only)     4.00% at ``u_port0``        1.05% cell, 0.58% M5, 0.40% top
    ======  =========================  ==========================  ============================
 
+Trial with the partition's sign-off power
+-----------------------------------------
+
+The partition's sign-off run (``--only power,ir``, 2,664 s) gave
+53.66 mW and a drop of its own of 0.57% (3.96 mV) on this build. With its
+instance report, the SRAMs' ``macro_mw`` and the same stand-in for the
+top's cells, the partition's M5 straps exceed the top's share on both rails::
+
+   FLATIR power: top cells 12.24 mW, partition cells 214.65 mW (53.66 mW a copy), ...
+   FLATIR VDD  every cell   worst   7.70 mV (1.10%, limit 2.00%) at u_port0/u_eg_tagtab.u_macro (8.0320, 77.1840)
+   FLATIR VDD  partition M5 worst   6.47 mV (0.92%, limit 0.80%) at u_port1/m5_probe_VDD/2435 (171.2880, 32.1600)
+   FLATIR VDD  top cells    worst   2.55 mV (0.36%, limit 0.80%) at u_spine.g_port\[1\]...u_icg (186.8400, 198.9900)
+   FLATIR VSS  every cell   worst   7.99 mV (1.14%, limit 2.00%) at u_port0/u_eg_tagtab.u_macro (8.0320, 76.8000)
+   FLATIR VSS  partition M5 worst   6.41 mV (0.92%, limit 0.80%) at u_port1/m5_probe_VSS/3470 (171.0960, 26.4000)
+   FLATIR VSS  top cells    worst   2.78 mV (0.40%, limit 0.80%) at u_spine.g_port\[0\]...u_icg (187.1640, 125.2800)
+   FLATIR FAIL VDD: VDD partition M5 drop 0.92% over 0.80%
+   FLATIR FAIL VSS: VSS partition M5 drop 0.92% over 0.80%
+
+This run took 552 s and at most 5.2 GB.
+
+The SRAMs draw 17 mW of each copy's 53.66 mW at five points, so the
+drop at the M5 straps rises from 0.55% with the spread stand-in to 0.92%.
+The top's cells are still the stand-in's 12.2 mW, about five times
+sign-off's, so the figure on the final layout will be somewhat lower,
+but it is the first figure that judges the top's straps under the
+partitions' real load, and it fails.
+
 Bad case
 --------
 

@@ -50,7 +50,7 @@ are estimates.
 | Insertion, root to any flop | <= 600 ps | 509.6 ps flat at SS |
 | Hold buffers | < 10% of cell area | top 4.70%, partition 9.33% (`make area-report`) |
 | SLVT share | <= 35% of cells | top 0.03%, partition 0.04% (`make area-report`) |
-| Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.57% at sign-off; top 0.57% on VDD and 0.29% on VSS by `make ir-top` (sign-off's figure is a `tool:` row); both levels flat by `make ir-flat` on the placed top, 1.05% at the worst cell and 0.58% at the partitions' M5 straps (`runs/flat_ir.rst`) |
+| Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.57% at sign-off; top 0.57% on VDD and 0.29% on VSS by `make ir-top` (sign-off's figure is a `tool:` row); both levels flat by `make ir-flat` on the placed top with the partition's sign-off power, 1.14% at the worst cell and 0.92% on both rails at the partitions' M5 straps, over the top's 0.8% (`runs/flat_ir.rst`) |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches (top sign-off, every module) |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 in control at both levels |
 | Partition port budgets | rebuilt budgets within those the partition was built to | `make budgets` passes: 36 groups over 4 copies, least margins 1.3 ps (input hold) and 18.6 ps (setup) |
