@@ -241,6 +241,9 @@ proc chain_head {block index} {
   }
 }
 
+# Back from scan_out through buffers that drive nothing else. A buffer
+# whose input net has other loads (repair buffers on a flop's QN) stays
+# where it is, so that its loads keep their driver.
 proc chain_tail {block index} {
   set bterm [$block findBTerm "scan_out\[$index\]"]
   set net [$bterm getNet]
@@ -255,17 +258,62 @@ proc chain_tail {block index} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master]} {
-      return [list $load [expr {[string match TIE* $master] ? $inst : ""}]]
+    if {[string match TIE* $master]} {
+      return [list $load $inst]
+    }
+    if {![string match BUF* $master] || [load_count $net] != 1} {
+      return [list $load ""]
     }
     set load [$inst findITerm A]
     set net [$load getNet]
   }
 }
 
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Driver of every input pin but the scan inputs, and of every output port
+proc functional_drivers {block} {
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    set source ""
+    if {$driver ne "NULL"} {
+      set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set source [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        dict set drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $source
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+        dict set drivers [$bterm getName] $source
+      }
+    }
+  }
+  return $drivers
+}
+
 # ---------------------------------------------------------------
 # Stitching
 # ---------------------------------------------------------------
+if {$chain_order eq "leaf"} {
+  set drivers_before [functional_drivers $block]
+}
 set report [open $chain_file w]
 set ends {}
 dict for {index chain} $chains {
@@ -328,6 +376,38 @@ if {$chain_order eq "leaf"} {
     if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
       odb::dbNet_destroy $net
     }
+  }
+}
+# Only scan inputs and the buffers that drive nothing but a scan output
+# may have a new driver
+proc scan_out_only {inst} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [load_count $net] != 1} {
+      return 0
+    }
+    if {[llength [$net getBTerms]]} {
+      return [string match scan_out* [[lindex [$net getBTerms] 0] getName]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+  }
+  return 0
+}
+
+if {$chain_order eq "leaf"} {
+  set moved {}
+  dict for {pin source} [functional_drivers $block] {
+    if {![dict exists $drivers_before $pin] || [dict get $drivers_before $pin] eq $source} continue
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst ne "NULL" && [scan_out_only $inst]} continue
+    lappend moved "$pin ([dict get $drivers_before $pin] -> $source)"
+  }
+  if {[llength $moved]} {
+    error "scan stitch moved [llength $moved] functional pins: [lrange $moved 0 9]"
   }
 }
 puts "scan stitch: [dict size $chains] chains by $chain_order written to $chain_file, $removed idle buffers removed"
