@@ -119,6 +119,16 @@ chip's budget is held to the same 2%.
 The block draws 217.3 mW at 1.0 GHz on the sign-off workload, four
 partitions of 53.7 mW each included.
 
+``make ir-top`` loads each partition at one node and leaves those nodes
+out. ``make ir-flat`` places every cell and grid shape of the four
+partitions into the top, each cell at its sign-off power, so that the
+partitions' current crosses the top's M7 and M6 straps. On the placed top
+with the partition's sign-off power it gave 1.10% (VDD) and 1.14% (VSS)
+at the worst cell, within the 2%, and 0.92% on both rails at the
+partitions' M5 straps, over the top's 0.8%. The two levels together
+stay within the 2%, but the top's share is not met on that layout, and
+it has not been measured on a final one.
+
 Resets
 ======
 
@@ -379,8 +389,8 @@ figure.
 
 * The bridge is not signed off. Its sign-off ends SIGNOFF OPEN on two
   faults of the sign-off command. Its IR analysis loads each partition's
-  whole current at one node (30.5 mV there), and ``make ir-top`` stands in
-  with 0.57% on VDD and 0.29% on VSS. Its DRC reads the SRAMs inside the
+  whole current at one node (30.5 mV there), and ``make ir-flat`` stands
+  in (above). Its DRC reads the SRAMs inside the
   partitions as empty cells, which leaves 1,076 M4.W.3 markers on the
   SRAMs' supply bars, and ``make drc-nested`` stands in.
 * Sign-off's DRC checked a sample of the 10 um windows of each level

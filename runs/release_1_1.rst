@@ -1,0 +1,228 @@
+===========
+Release 1.1
+===========
+
+Release 1.1 recovers the area and power that release 1.0 spent on hold
+cells in the scan chains. The RTL is that of commit a6a2150 and the bench
+that of release 1.0, which now stands in the specification's lock.
+
+Cause
+=====
+
+Release 1.0 stitched its chains at placement, by location, before the
+clock tree existed. ``runs/experiments/hold_cause.tcl`` took the
+partition's tree-stage database of release 1.0 (``4_cts.odb``
+93431329d3f0, rebuilt on this machine from commit 5e33251 with the same
+hash as the release run), loaded FF alone with ``scan_en`` free, removed
+the hold cells from every shift path and timed each path again with
+placement parasitics::
+
+   RESULT xdb_port shift paths 12545, carrying hold cells 4855 (4855 cells), on one leaf 3150
+   RESULT xdb_port under 5.0 ps without hold cells: 4870 through the clock paths between leaves,
+          0 that fail on a shared leaf as well, 0 on one leaf
+   RESULT xdb_port late capture minus early launch arrival on those between leaves:
+          median 26.1 ps, 10% 22.6 ps, 90% 29.6 ps
+   RESULT xdb_port hold slack on one leaf without hold cells: least 14.2 ps, 10% 16.2 ps, median 18.5 ps
+
+Only a quarter of the shift paths had both flops on one leaf, and none of
+those needed a hold cell. A path between leaves loses the difference
+between the capture flop's late clock arrival and the launch flop's early
+one. The nominal skew of those pairs is small (median 0.4 ps), but the
+flops of a gated branch and of the free tree share only the clock port, so
+the 5% OCV of about 180 ps of clock path on each side stays in the check
+and clock reconvergence pessimism removal takes none of it back. A typical
+path shows it::
+
+   launch   u_ig_front...entry[6]/CLK    175.0 ps (early, through the clock gate)
+            QN                            30.6 ps
+   capture  att_write_data[10]/CLK       203.3 ps (late, free tree)
+            clock uncertainty              8.0 ps
+            library hold time              5.8 ps
+   slack with one HB4xp67 (37.4 ps)      +25.9 ps, -10.9 ps without it
+
+With the 16 ps margin of the routing stage, 7,883 paths between leaves,
+208 on one leaf and 19 that would miss on a shared leaf too fell short.
+The cause is therefore the clock path that a shift path does not share,
+not the flops' own clock-to-output against the SI hold time, which leaves
+every one-leaf path at least 14.2 ps.
+
+Fix
+===
+
+At the tree stage of both levels (``flow/cts_port.tcl``,
+``flow/cts_bridge.tcl``), after the tree and before any repair,
+``flow/scan_stitch.tcl`` stitches the chains again. It walks each clock's
+tree depth first from the clock port, taking at every clock cell the
+nearest branch or flop first, and cuts the walk into the same chains on
+the same ports. Consecutive flops then share a leaf, and consecutive
+leaves share the deepest clock cell they can. The chains keep their
+number, ports and pin places, never mix clocks, hold no synchronizer, and
+a partition's four chains differ by at most one flop. Buffers that served
+only the earlier scan inputs are removed.
+
+The partition's routing stage repaired hold at 16 ps with ``scan_en``
+free, so that it also covered the flat run's loss of 4 to 6 ps at the top.
+A shift path on one leaf has its whole clock path in common, at the top
+as well, and at 16 ps about 1,700 of them would take a hold cell for 1 to
+3 ps. The routing stage now repairs hold at 16 ps with ``scan_en`` held
+low, and then the shift paths alone at the tree stage's 5 ps.
+
+The CI check (``scripts/check_floorplan.tcl``) now reads the partition
+after its tree. Besides the chains' ends and flop count it holds their
+lengths within four flops, keeps synchronizers out of them and requires
+each leaf to be entered once by the chains. The case
+``tests/cases/floorplan/chain_leaf_hop.tcl`` swaps two flops at a leaf
+boundary of chain 0, and ``make test-floorplan-check`` sees the check
+fail on it::
+
+   FAIL: chains enter 1255 leaves 1257 times (once each)
+   check_floorplan rejected the chain that enters a leaf twice
+
+Tree stage
+==========
+
+The change was judged at the tree stage, with placement parasitics,
+before any detailed route. The partition's placement is unchanged
+(``3_2_detail.odb`` c3fde50485f7 in both).
+
+.. table:: Partition at the tree stage
+
+   =====================================  ==============  ==============
+   Figure                                 Release 1.0     Release 1.1
+   =====================================  ==============  ==============
+   shift paths on one leaf                3,150           11,294
+   shift paths carrying hold cells        4,855           23
+   shift paths under 5 ps without cells   4,870           21
+   hold cells, all paths                  5,533           742
+   hold cell area                         564.7 um2       75.7 um2
+   share of cell area                     6.03%           0.85%
+   setup WNS at SS                        +20.1 ps        +21.4 ps
+   hold WNS at FF                         +4.6 ps         +3.9 ps
+   chain lengths                          3,137 to 3,138  3,137 to 3,138
+   =====================================  ==============  ==============
+
+On one leaf without hold cells the least slack is now 13.8 ps (median
+17.5 ps). At 16 ps, 557 paths between leaves and 1,691 on one leaf would
+have fallen short, which is what the second hold pass of the routing
+stage avoids. In the rebuilt partition's routing stage the first pass
+inserted 1,884 hold buffers on functional paths and the second found no
+shift path under 5 ps.
+
+The top was judged the same way on its own two chains, at the 6 ps that
+its ECO stage repairs shift paths to (the top's tree and routing stages
+repair hold with ``scan_en`` held low). Release 1.0's top tree stage was
+rebuilt from commit 5e33251 on the same partition views as the release.
+
+.. table:: Top at the tree stage
+
+   =====================================  ==============  ==============
+   Figure                                 Release 1.0     Release 1.1
+   =====================================  ==============  ==============
+   shift paths on one leaf                1,024           2,777
+   shift paths carrying hold cells        612             10
+   hold cells on shift paths              1,331           11
+   shift paths under 6 ps without cells   377             7
+   hold cells, all paths                  1,887           1,074
+   hold cell area                         137.6 um2       78.3 um2
+   share of cell area                     4.62%           2.68%
+   chain lengths (16, 17)                 2,948, 191      2,948, 191
+   =====================================  ==============  ==============
+
+The top's 1.1 tree stage reads the 1.1 partition's views, so part of its
+drop in hold cells on the paths into the partitions comes from their new
+timing. Chains 16 and 17 stay unbalanced: chain 17 holds every ``pclk``
+register, and balancing them would mix clocks. The partitions' chains of
+3,137 and 3,138 flops set the shift length, so chain 16 adds no cycles.
+
+Clean-checkout run of 1eabfda
+=============================
+
+``make signoff`` was started at 18:44 UTC in a clean checkout of commit
+1eabfda with an empty build folder. After the top's tree stage the
+checkout was brought forward to commit b502d98, which changed own checks,
+hand-off rules and documents and no input of any stage, so that the
+recursive own checks would read the kept scan-shift verdicts. Every stage
+of the partition ran once. The partition's stage times were 80 s
+(synthesis), 11, 62, 347, 3, 182, 2, 2,934 (routing), 2,940 (ECO), 37 and
+97 to 129 for the three timing views, with two other builds and the
+sign-off runs of this record on the machine.
+
+The partition's routing stage inserted 1,884 hold buffers on functional
+paths at 16 ps and found no shift path under 5 ps. Its ECO found setup
+2.6 ps short at SS and repaired it with six cells::
+
+   Routed
+     SS  setup WNS     -2.6 ps  TNS       -5.1 ps   hold WNS     23.5 ps
+     FF  setup WNS    158.5 ps  TNS        0.0 ps   hold WNS      8.0 ps
+   After ECO
+     SS  setup WNS      4.3 ps  TNS        0.0 ps   hold WNS     23.3 ps
+     FF  setup WNS    162.4 ps  TNS        0.0 ps   hold WNS      9.3 ps
+
+The partition's sign-off run (``signoff`` 1.6d, beside the top's build)
+failed three checks that concern function::
+
+   FAIL  equiv   fail registers: 6 of 12551 registers' next states differ from the
+                 synthesised netlist: u_eg_front.u_tag_alloc.age[146], ...age[147],
+                 ...pending[73], u_south_live.late0[35], u_south_live.late1[35] and 1 more
+   FAIL  rtl     the same 6 registers against the RTL
+   FAIL  gatesim 19 of 22 items passed (tags, timeouts and tag_sweep runs)
+   SIGNOFF FAIL xdb_port (not signed off): 24 passed; failed: gatesim, equiv, rtl
+
+Its other 24 checks passed, slack, power, drop, drc, lvs and mutants
+among them. The top's routing stage was stopped, since the top was built
+on that partition.
+
+The restitch walked back from each ``scan_out`` through every buffer to
+the old last flop's QN and moved the first buffer that it met to the new
+last flop. On two chains that buffer was a repair buffer
+(``load_slew10210``, ``wire10213``) that also fed functional loads, which
+then took the wrong flop's QN. Commit 75fb521 stops the walk at a buffer
+whose input net has other loads. The tree stage now also records the
+driver of every input pin but SI, and of every output port but the scan
+outputs, before it stitches, and stops if any of them changed. With the
+earlier walk it stops on exactly these pins::
+
+   scan stitch moved 2 functional pins: {load_slew10210/A (u_south_live.generation\[35\]$_DFF_P_/QN
+   -> u_ig_front.u_tag_alloc.quarantine\[40\]$_DFF_P_/QN)} {wire10213/A
+   (u_eg_front.u_tag_alloc.age\[146\]$_DFF_P_/QN -> u_eg_front.g_class\[0\]...entry\[160\]$_DFF_P_/QN)}
+
+With 75fb521 the partition's tree stage passes that check with the same
+742 hold buffers (0.85%), the same slack and chains of 3,137 and 3,138
+flops.
+
+Figures of the 1eabfda partition
+================================
+
+The layout of 1eabfda is wrong in six registers, so none of its figures
+is signed off. Its timing, area and power show what the new chains give,
+since the two misplaced repair buffers changed nothing else. The power
+figures of release 1.0 come from ``signoff run --only power`` on the
+partition rebuilt from commit 5e33251 (``5_2_eco.odb`` 723dd72888a1, as
+in the release run).
+
+.. table:: Partition, release 1.0 against the layout of 1eabfda
+
+   ==========================  ==============  ==============
+   Figure                      Release 1.0     1eabfda
+   ==========================  ==============  ==============
+   hold cells                  8,874           2,626
+   hold cells, share of area   9.33%           2.95%
+   standard cell area          9,707.8 um2     9,071.5 um2
+   placed cells                67,325          61,087
+   setup at SS (sign-off)      +1.5 ps         +5.2 ps
+   hold at SS / FF             +18.5 / +7.5    +24.8 / +9.4
+   power                       53.66 mW        53.58 mW
+   internal power              31.35 mW        31.31 mW
+   switching power             4.58 mW         4.54 mW
+   leakage power               0.734 mW        0.732 mW
+   clock power                 6.42 mW         6.41 mW
+   sequential power            8.94 mW         8.95 mW
+   combinational power         1.81 mW         1.73 mW
+   static drop                 0.57%           0.57%
+   skew                        34.9 ps         34.5 ps
+   ==========================  ==============  ==============
+
+The hold share falls well under the 4% target, and the cell area by
+6.6%. Power falls by only 0.08 mW. The SRAMs' fixed 36.5 mW is most of
+it, and the hold cells were delay cells of a few femtofarads whose scan
+inputs toggle only with their flop's output.

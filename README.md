@@ -15,8 +15,16 @@ top, `xdb_bridge`, is **not signed off**. Its run on the same layouts ends
 SIGNOFF OPEN: every check passes but `ir` and `drc`, which stand as `tool:`
 rows in `signoff/pending`. Both are faults of the sign-off command's
 handling of a hard partition inside the top (see Open items), and an own
-check stands in for each. Release 1.0 is the commit tagged `release-1.0`
-(`runs/release_1_0.rst`).
+check stands in for each. Release 1.0 is the layouts of commit 639e09b
+with the documents of commit 5e33251 (`runs/release_1_0.rst`).
+
+Release 1.1, which stitches the scan chains again along the clock tree to
+recover the hold cells of the chains, is not yet built. Its first
+clean-checkout run (commit 1eabfda) brought the partition's hold cells
+from 9.33% to 2.95% of cell area, but failed equivalence on six registers
+through a fault of the new stitching, which commit 75fb521 corrects and
+now checks at the tree stage (`runs/release_1_1.rst`). No layout of the
+corrected flow has been signed off.
 
 <img src="runs/pictures/xdb_bridge_route_release.png" width="300" alt="xdb_bridge routed">
 
@@ -121,13 +129,40 @@ targets:
 | `make eco-port`, `make eco-bridge` | timing, slew and capacitance ECO on the routed database, a copy when nothing needs repair |
 | `make test-checks`, `make test-floorplan-check`, `make test-budgets`, `make test-handoff` | each own check on its bad input, expected to fail |
 
+`make ci` holds the partition to its floorplan and scan targets after its
+clock tree, where the chains are stitched again: chain ends and flop
+count, lengths within four flops, no synchronizer in a chain, and each
+clock leaf entered once by the chains.
+
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
 
 ## Open items
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
-reason. Status of the release run (`runs/release_1_0.rst`):
+reason. Release 1.1 is open:
+
+- **No clean-checkout run of the corrected flow.** The run of 1eabfda
+  failed `equiv`, `rtl` and `gatesim` at the partition (six registers fed
+  by two repair buffers that the restitch moved), and the top was stopped
+  in its routing stage. The corrected flow (75fb521) has been run through
+  the partition's tree stage only, where its check of functional drivers
+  passes. `make signoff`, the extra `--seed` draws, `make budgets` and
+  `make handoff` have not run on it, and `runs/signoff.csv` still holds
+  release 1.0's figures.
+- **Top drop over both grids.** `make ir-flat` ran only on the placed top
+  of this machine's rebuild, with the partition's sign-off power and a
+  stand-in for the top's own cells: 1.10% (VDD) and 1.14% (VSS) at the
+  worst cell against 2%, and 0.92% on both rails at the partitions' M5
+  straps, over the top's 0.8% share (`runs/flat_ir.rst`). It has not run
+  on a final top.
+- **Partition power.** On the layout of 1eabfda the partition drew
+  53.58 mW against release 1.0's 53.66 mW. The SRAMs' fixed 36.5 mW is
+  most of it, so the recovered hold cells save little power.
+- **Top chains 16 and 17** stay 2,948 and 191 flops long, because chain 17
+  holds every `pclk` register and no chain mixes clocks.
+
+Status of the release 1.0 run (`runs/release_1_0.rst`):
 
 - **Top, `ir` (`tool:` rows on VDD and VSS).** Sign-off's drop analysis
   gives each instance one node, so each partition's whole 53.7 mW enters
