@@ -190,6 +190,16 @@ With 75fb521 the partition's tree stage passes that check with the same
 742 hold buffers (0.85%), the same slack and chains of 3,137 and 3,138
 flops.
 
+Sign-off's ``equiv`` and ``rtl`` were then run alone (``--only equiv,rtl``,
+in a scratch folder) on the partition's tree-stage database taken as its
+final database, once from 1eabfda and once from 75fb521. The routing and
+ECO stages after it only insert and resize buffers and gates, so these
+runs judge the stitching::
+
+   1eabfda  FAIL  equiv  5 of 6 items passed: the same 6 registers as the whole run
+   75fb521  PASS  equiv  6 of 6 items passed, 62 s
+            PASS  rtl    6 of 6 items passed
+
 Figures of the 1eabfda partition
 ================================
 
@@ -226,3 +236,47 @@ The hold share falls well under the 4% target, and the cell area by
 6.6%. Power falls by only 0.08 mW. The SRAMs' fixed 36.5 mW is most of
 it, and the hold cells were delay cells of a few femtofarads whose scan
 inputs toggle only with their flop's output.
+
+Further draws
+=============
+
+``signoff run signoff/xdb_port.toml --only drc,mutants`` ran on the
+layout of 1eabfda with ``--seed 2`` and ``--seed 3``, each with its own
+``--out``. Both drew 45 of the partition's 225 DRC windows and found no
+marker outside the rules that stock blocks break too (15,509 and 15,276
+such markers). Where those windows lie was not extracted, so the number
+of windows that the three draws cover together is not known.
+
+.. table:: Mutant draws of the partition
+
+   ======  ============  ===========  ===============================
+   Draw    Caught        Control      Survivors
+   ======  ============  ===========  ===============================
+   seed 2  28 of 30      18 of 20     28, 30, 91 and 104
+   seed 3  26 of 30 (2   20 of 20     1, 18, 19 and 22
+           equivalent)
+   ======  ============  ===========  ===============================
+
+Both draws pass the specification's 85% and 70%. Survivors 91 and 104 are
+resets held at 1 in control logic (``xdb_front.sv`` line 258,
+``xdb_port.sv`` line 162), survivor 18 leaves the second stage of the
+reset synchronizer without reset, and survivor 19 ties an SRAM address
+bit. The bench is held at release 1.0's in this job, so they are listed
+here and not answered by new tests. The top's draws did not run.
+
+Not done
+========
+
+* ``make signoff`` from a clean checkout of the corrected flow, with make
+  status 0. The run of 1eabfda was stopped after the partition's sign-off
+  failed, so no top of release 1.1 was routed or signed off, and the
+  flat timing, clock, area, drop and nested DRC checks did not run on it.
+* ``runs/signoff.csv`` still holds release 1.0's figures, since the run of
+  1eabfda was not signed off.
+* ``make budgets`` and ``make handoff`` from release 1.1's layouts. The
+  hand-off SDC views now stand alone (``make test-handoff-sdc`` rejects
+  an SDC that sources sign-off's helper), but ``make handoff`` has not run
+  end to end with them.
+* ``make ir-flat`` on a final top with the top's own sign-off power.
+* The top's ``--seed`` draws, and the positions of the partition's drawn
+  DRC windows.
