@@ -30,4 +30,8 @@ at the worst corner with the number of failing endpoints in the record.
    2026-12-25  xdb_bridge  a6a2150     ECO, 6 ps    +11.2    0        +4.4 (SS)   0         1,076  2,985 um2   ``top_hold_eco.rst``
    2026-12-25  xdb_port    a6a2150     release      +1.5     0        +7.5 (FF)   0         0      9,708 um2   ``release_1_0.rst``
    2026-12-25  xdb_bridge  a6a2150     release      +40.9    0        +5.9 (SS)   0         1,076  2,985 um2   ``release_1_0.rst``
+   2026-12-25  xdb_port    a6a2150     tree, leaf   +21.4    0        +3.9 (FF)   n/a       n/a    8,878 um2   ``release_1_1.rst``
+   2026-12-25  xdb_bridge  a6a2150     tree, leaf   +6.1     0        +10.0 (FF)  n/a       n/a    2,918 um2   ``release_1_1.rst``
+   2026-12-25  xdb_port    a6a2150     sign-off,    +5.2     0        +9.4 (FF)   0         0      9,072 um2   ``release_1_1.rst``
+                                       equiv fail
    ==========  ==========  ==========  ===========  =======  =======  ==========  ========  =====  ==========  =============================
