@@ -200,6 +200,11 @@ runs judge the stitching::
    75fb521  PASS  equiv  6 of 6 items passed, 62 s
             PASS  rtl    6 of 6 items passed
 
+The top's tree stage of 75fb521, built in a scratch folder on the 1eabfda
+partition's views, passes the same check of functional drivers with the
+same 1,074 hold buffers (2.68%), and sign-off's ``equiv`` on it passes
+(6 of 6 items).
+
 Figures of the 1eabfda partition
 ================================
 
