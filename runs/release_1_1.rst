@@ -237,6 +237,10 @@ in the release run).
    skew                        34.9 ps         34.5 ps
    ==========================  ==============  ==============
 
+``runs/pictures/xdb_port_final_1eabfda.png`` is that layout's picture
+(finish stage of the run of 1eabfda), with the five SRAMs, the cell
+density and the pin edges.
+
 The hold share falls well under the 4% target, and the cell area by
 6.6%. Power falls by only 0.08 mW. The SRAMs' fixed 36.5 mW is most of
 it, and the hold cells were delay cells of a few femtofarads whose scan
