@@ -246,6 +246,20 @@ The hold share falls well under the 4% target, and the cell area by
 it, and the hold cells were delay cells of a few femtofarads whose scan
 inputs toggle only with their flop's output.
 
+Routed partition of 75fb521
+===========================
+
+In a scratch folder the partition of 75fb521 was routed from its tree
+stage on eight threads (the Makefile pins six, so it is not the layout
+that ``make`` builds). The routing stage's first hold pass inserted 1,914
+buffers and the second found no shift path under 5 ps. Detailed routing
+ended with 0 violations, and SS setup read -0.4 ps at global routing,
+which the ECO stage would repair. The ECO, finish and sign-off were not
+run on it::
+
+   area report of 5_route.odb     hold buffers 2656, 2.99% of 9,074.0 um2
+   signoff --only equiv           PASS  equiv  6 of 6 items passed, 65 s
+
 Further draws
 =============
 

@@ -147,7 +147,9 @@ reason. Release 1.1 is open:
   by two repair buffers that the restitch moved), and the top was stopped
   in its routing stage. The corrected flow (75fb521) has been run through
   the tree stages of both levels, where its check of functional drivers
-  and sign-off's `equiv` pass, and not yet through a whole build. `make signoff`, the extra `--seed` draws, `make budgets` and
+  and sign-off's `equiv` pass. Its partition, routed in a scratch folder,
+  holds 2.99% hold cells and passes `equiv`, but was not taken through
+  its ECO, finish or sign-off. `make signoff`, the extra `--seed` draws, `make budgets` and
   `make handoff` have not run on it, and `runs/signoff.csv` still holds
   release 1.0's figures.
 - **Top drop over both grids.** `make ir-flat` ran only on the placed top
