@@ -284,8 +284,48 @@ Both draws pass the specification's 85% and 70%. Survivors 91 and 104 are
 resets held at 1 in control logic (``xdb_front.sv`` line 258,
 ``xdb_port.sv`` line 162), survivor 18 leaves the second stage of the
 reset synchronizer without reset, and survivor 19 ties an SRAM address
-bit. The bench is held at release 1.0's in this job, so they are listed
-here and not answered by new tests. The top's draws did not run.
+bit. The bench is held at release 1.0's in this release, so they are
+listed here and not answered by new tests.
+
+The top's mutants were drawn the same way on the RTL of the release
+(``signoff run signoff/xdb_bridge.toml --only mutants --seed N -j 4``,
+each with its own ``--out``, 1,969 s and 1,997 s). The top's DRC windows
+were not drawn again, since no top of release 1.1 was final when these
+runs started.
+
+.. table:: Mutant draws of the top
+
+   ======  ==============  ==============  ===============================
+   Draw    Caught          Control         Survivors
+   ======  ==============  ==============  ===============================
+   seed 2  26 of 30 (1     18 of 20 (2     0, 3, 20, 23; control 94, 102
+           equivalent)     equivalent)
+   seed 3  28 of 30 (1     16 of 20        0, 2; control 90, 93, 99, 108
+           set aside)
+   ======  ==============  ==============  ===============================
+
+Both draws pass 85% and 70%. The survivors, listed and not answered by
+new tests for the same reason:
+
+* seed 2, 0: ``xdb_cfg_handshake.sv`` line 33, the value after
+  ``armed <= 1'b0`` inverted;
+* seed 2, 3: ``xdb_tag_alloc.sv`` line 177, ``!expired[i]`` inverted in
+  the pending logic of port 2's ingress tag allocator;
+* seed 2, 20: address bit 7 of port 0's egress ID map SRAM stuck at 1;
+* seed 2, 23: bit 8 of one event counter of port 2 stuck at 0;
+* seed 2, 94 and 102: ``xdb_tag_alloc.sv`` line 189, ``age[i] != 2'd3``
+  stuck at 1 (ports 3 and 1);
+* seed 3, 0: bit 26 of an event counter's cleared value stuck at 0;
+* seed 3, 2: bit 70 of ``late0`` in port 2's north tag tracker inverted
+  (``xdb_tag_live.sv`` line 100);
+* seed 3, 90: one bit of the generation set decode stuck at 1
+  (``xdb_tag_live.sv`` line 80);
+* seed 3, 93: port 2's ``att_enable`` stuck at 1 (``xdb_ig_lookup.sv``
+  line 144);
+* seed 3, 99: the APB slave's ``held_write`` stuck at 1
+  (``xdb_apb_slave.sv`` line 187);
+* seed 3, 108: a queue reset stuck at 1 as the condition of the
+  arbiter's ``turn`` reset (``xdb_order_arbiter.sv`` line 64).
 
 Not done
 ========
@@ -301,5 +341,5 @@ Not done
   an SDC that sources sign-off's helper), but ``make handoff`` has not run
   end to end with them.
 * ``make ir-flat`` on a final top with the top's own sign-off power.
-* The top's ``--seed`` draws, and the positions of the partition's drawn
-  DRC windows.
+* The top's ``--seed`` DRC draws, and the positions of the partition's
+  drawn DRC windows.
