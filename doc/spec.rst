@@ -699,11 +699,23 @@ figures, the inputs' hold minimum by 2.5 ps and every other budget by at
 least 13 ps. A larger hold margin on the 366 south and north inputs was
 tried first (15 ps), and it raised the partition's hold cells after the
 clock tree from 5.45% to 6.15% of its cell area, against a limit of 10%
-for the finished partition. The table below gives the budgets rebuilt from
-the release layouts (commit 639e09b), in which every budget is kept. The
-least margins are 1.3 ps on the inputs' hold minimum (``u_port1``, -3.7 ps
-against -5 ps) and 18.6 ps on setup (``s_`` inputs of ``u_port0``, 481.4 ps
-outside against 500 ps).
+for the finished partition. On the release 1.0 layouts (commit 639e09b)
+every budget was kept, with least margins of 1.3 ps on the inputs' hold
+minimum (``u_port1``, -3.7 ps against -5 ps) and 18.6 ps on setup (``s_``
+inputs of ``u_port0``, 481.4 ps outside against 500 ps).
+
+The table below gives the budgets rebuilt from the release 1.1 layouts
+(commit 33d9465), and two of them are **not kept**: the hold minimum of
+the ``s_`` and of the ``n_`` inputs of ``u_port0``, where the earliest
+arrival is -10.9 ps against -5 ps. Every other copy keeps it (-0.7 to
++2.0 ps). The whole shift is in ``u_port0``'s clock: in the flat run at FF
+its H-tree tap arrives at 108.9 ps, against 95.1 to 98.7 ps at the other
+three partition taps, so every input of that copy sees its data 10 to 13
+ps earlier against its clock. The tree stage had balanced the taps to
+6.6 ps at SS with placement parasitics; the routed tap spread is 13.8 ps
+at FF. Every boundary cell keeps at least 20.1 ps of hold slack in the
+flat run at FF, so this is a miss of the budget and not of timing. Setup keeps at least
+22.0 ps (``s_`` outputs of ``u_port0``, 428.0 ps outside against 450 ps).
 
 .. include:: budgets_table.rst
 
