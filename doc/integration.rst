@@ -66,17 +66,18 @@ Inside the block ``clk`` runs from its pin to a root buffer at the die
 centre and from there over an H-tree on M6 and M7 to a tap at each
 partition's clock pin and at the spine's own taps. Each partition builds
 its own tree below its clock pin, and the spine's tree is balanced to the
-partitions' insertion delay. The figures of the signed-off layout are
-given in the table below (flat run of both levels, ``func``).
+partitions' insertion delay. The figures of the release 1.1 layouts
+(commit 33d9465) are given in the table below (flat run of both levels,
+``func``).
 
 .. table:: Core clock inside the block
 
    ==================================  ========  ========  ========  ========
    Figure                              Limit     SS        TT        FF
    ==================================  ========  ========  ========  ========
-   tap spread                          20 ps     9.8 ps    4.5 ps    4.1 ps
-   skew over all flip-flops            100 ps    70.2 ps   61.6 ps   57.0 ps
-   insertion, pin to any flip-flop     600 ps    509.6 ps  374.5 ps  300.2 ps
+   tap spread                          20 ps     12.7 ps   12.8 ps   13.8 ps
+   skew over all flip-flops            100 ps    69.8 ps   66.2 ps   64.7 ps
+   insertion, pin to any flip-flop     600 ps    514.3 ps  384.1 ps  311.2 ps
    ==================================  ========  ========  ========  ========
 
 The chip's clock tree ends at the block's ``clk`` pin and counts the
@@ -91,6 +92,10 @@ insertion, and both corners loaded. It places the root at the die centre,
 routes branches on M6 and M7 to each tap and pads the taps with trim
 buffers until their arrivals at SS lie within 8 ps of each other. It then
 builds the spine's tree below the spine taps to the partitions' insertion.
+This balance uses placement parasitics. On the routed release 1.1 layout
+``u_port0``'s tap arrives 10 to 13.8 ps after the other taps at FF, which
+makes that copy's inputs miss their hold budget by 5.9 ps (Partition budgets
+in the specification); no path fails.
 Both levels must be rebuilt together if the partition's tree changes.
 
 Supplies and IR drop
@@ -100,8 +105,9 @@ VDD (0.7 V) and VSS enter on the top grid's M7 straps, 36 of each at a
 10.8 um pitch, which the block's abstract gives as its supply pins. The
 chip's grid must land on every strap. Of the 2% static drop allowed on each
 rail inside the block, 1.2% is given to the partition and 0.8% to the top.
-The table below gives the drops of the signed-off layout with ideal
-supplies on the M7 straps. The drops of the two levels add, to 1.14% on VDD and
+The table below gives the drops of the release 1.0 layouts with ideal
+supplies on the M7 straps; on release 1.1 sign-off gives the partition
+0.57% again. The drops of the two levels add, to 1.14% on VDD and
 0.82% on VSS. The rest of the 2% is the share that the block leaves
 unused, and the chip may count its own grid against it only if the
 chip's budget is held to the same 2%.
@@ -116,18 +122,18 @@ chip's budget is held to the same 2%.
    VSS              0.53%        0.29%        the same
    ===============  ===========  ===========  ==============================
 
-The block draws 217.3 mW at 1.0 GHz on the sign-off workload, four
-partitions of 53.7 mW each included.
+The block draws 217.0 mW at 1.0 GHz on the sign-off workload, four
+partitions of 53.6 mW each included (release 1.1).
 
 ``make ir-top`` loads each partition at one node and leaves those nodes
 out. ``make ir-flat`` places every cell and grid shape of the four
 partitions into the top, each cell at its sign-off power, so that the
-partitions' current crosses the top's M7 and M6 straps. On the placed top
-with the partition's sign-off power it gave 1.10% (VDD) and 1.14% (VSS)
-at the worst cell, within the 2%, and 0.92% on both rails at the
-partitions' M5 straps, over the top's 0.8%. The two levels together
-stay within the 2%, but the top's share is not met on that layout, and
-it has not been measured on a final one.
+partitions' current crosses the top's M7 and M6 straps. On the final top
+of release 1.1, with both levels' sign-off power, it gave 1.10% (VDD) and
+1.14% (VSS) at the worst cell, within the 2%, 0.31% and 0.29% at the
+top's own cells, and 0.92% on both rails at the partitions' M5 straps,
+over the top's 0.8%. The two levels together stay within the 2%, but the
+top's share is not met at the partitions' straps.
 
 Resets
 ======
@@ -184,8 +190,10 @@ from the mean clock arrival at the block's registers.
    =============================  =================  ================
 
 Inside the block each partition was built to the budgets that the flat run
-of the final layouts leaves it (``make budgets``). They are given with the
-rebuilt figures in the design specification (Partition budgets).
+of the release 1.0 layouts left it (``make budgets``). They are given with
+the rebuilt figures in the design specification (Partition budgets). On
+the release 1.1 layouts two of them are not kept: the hold minimum of
+``u_port0``'s ``s_`` and ``n_`` inputs (-10.9 ps against -5 ps).
 
 Scan
 ====
@@ -238,8 +246,8 @@ Hand-off views
 ==============
 
 The hand-off carries the views of the bridge, ``xdb_bridge``, and of its
-port partition, ``xdb_port``. They are made from the signed-off layouts of
-flow commit 639e09b (partition SIGNOFF PASS, bridge SIGNOFF OPEN on the
+port partition, ``xdb_port``. They are made from the release 1.1 layouts
+of flow commit 33d9465 (partition SIGNOFF PASS, bridge SIGNOFF OPEN on the
 ``ir`` and ``drc`` tool rows, signoff 1.6d). ``make handoff`` writes them
 into ``build/handoff/`` without rebuilding any flow stage, and each file is
 named by its level.
@@ -254,25 +262,25 @@ the modes are ``func`` and ``scan``.
    File                         Level      Made by                          Made from
    ===========================  =========  ===============================  ==========================================
    ``xdb_port.gds``             partition  KLayout in                       ``build/xdb_port/6_final.gds``, signed-off
-                                           ``flow/finish_port.tcl``         layout of 639e09b
+                                           ``flow/finish_port.tcl``         layout of 33d9465
    ``xdb_bridge.gds``           bridge     KLayout in                       ``build/xdb_bridge/6_final.gds``,
-                                           ``flow/finish_bridge.tcl``,      signed-off layout of 639e09b
+                                           ``flow/finish_bridge.tcl``,      release layout of 33d9465
                                            partitions merged
    ``xdb_port.lef``             partition  OpenROAD ``write_abstract_lef``  ``build/xdb_port/6_final.odb``, signed-off
-                                           in ``flow/abstract.tcl``         layout of 639e09b
+                                           in ``flow/abstract.tcl``         layout of 33d9465
    ``xdb_bridge.lef``           bridge     OpenROAD ``write_abstract_lef``  ``build/xdb_bridge/6_final.odb``,
-                                           in ``scripts/handoff_lef.tcl``   signed-off layout of 639e09b
+                                           in ``scripts/handoff_lef.tcl``   release layout of 33d9465
    ``xdb_port_<role>.lib``      partition  OpenROAD ``write_timing_model``  ``build/xdb_port/6_final.odb`` with the
                                            in ``flow/abstract.tcl``         flow's own extraction, signed-off layout
-                                                                            of 639e09b
+                                                                            of 33d9465
    ``xdb_bridge_<role>.lib``    bridge     OpenSTA ``write_timing_model``   final netlists and SPEF of both levels,
                                            in                               linked flat, from the sign-off run of
-                                           ``scripts/handoff_liberty.tcl``  639e09b
+                                           ``scripts/handoff_liberty.tcl``  33d9465
                                            with ``scripts/flat_load.tcl``
    ``<level>.v``                each       sign-off's export                ``build/signoff/<level>/layout/final.v``,
-                                           (``write_verilog``)              sign-off run of 639e09b
+                                           (``write_verilog``)              sign-off run of 33d9465
    ``<level>_<corner>.spef``    each       sign-off's extraction            ``build/signoff/<level>/parasitics/``,
-                                           (``extract_parasitics``)         sign-off run of 639e09b
+                                           (``extract_parasitics``)         sign-off run of 33d9465
    ``<level>.<mode>.sdc``       each       OpenSTA ``write_sdc`` in         ``constraints/<level>.<mode>.sdc`` read on
                                            ``scripts/handoff_sdc.tcl``      the level's final netlist and SPEF, the
                                                                             bridge with the partition's Liberty views

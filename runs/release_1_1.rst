@@ -6,6 +6,15 @@ Release 1.1 recovers the area and power that release 1.0 spent on hold
 cells in the scan chains. The RTL is that of commit a6a2150 and the bench
 that of release 1.0, which now stands in the specification's lock.
 
+Release 1.1 is the layouts of commit 33d9465 with the documents of the
+commit that records this run. One clean-checkout ``make signoff`` of
+33d9465 built both levels: the partition ends SIGNOFF PASS and the top
+SIGNOFF OPEN on its two ``tool:`` rows alone. Hold cells fell from 9.33%
+to 2.99% of the partition's cell area and from 4.70% to 1.63% of the
+top's. The release is **not complete**: ``make budgets`` fails on the
+hold minimum of ``u_port0``'s inputs, behind a late H-tree tap (Release
+run, Budgets), and that miss stands in ``signoff/pending``.
+
 Cause
 =====
 
@@ -133,6 +142,268 @@ drop in hold cells on the paths into the partitions comes from their new
 timing. Chains 16 and 17 stay unbalanced: chain 17 holds every ``pclk``
 register, and balancing them would mix clocks. The partitions' chains of
 3,137 and 3,138 flops set the shift length, so chain 16 adds no cycles.
+
+Release run
+===========
+
+``make signoff`` was started at 23:45 UTC on 2026-12-25 in a clean
+checkout of commit 33d9465 with an empty build folder, on this machine,
+with no other build on it. The partition's stages, its sign-off and the
+top's stages each ran once. While it ran, the scan simulation of each
+level was started by hand (``make scan-shift-port``,
+``make scan-shift-bridge``) in the same checkout as soon as sign-off had
+written that level's netlist, so that the recursive own checks found its
+verdict kept for the same inputs; the top's mutant draws ran in another
+checkout on the same RTL, and the partition's DRC draws in this one.
+
+.. table:: Stage times of the release run (s)
+
+   ==================  ===============  ============
+   Stage               xdb_port         xdb_bridge
+   ==================  ===============  ============
+   synthesis           106              28
+   floorplan           15               11
+   power grid          72               68
+   placement           368              439
+   mirroring           3                2
+   clock tree          198              566
+   mirroring           4                none
+   routing             3,427            4,737
+   ECO                 2,807            4,825
+   finish              45               35
+   timing views        114, 98, 90      none
+   sign-off            4,890            5,630
+   ==================  ===============  ============
+
+The partition's routing stage inserted 1,914 hold buffers on functional
+paths at 16 ps and found no shift path under 5 ps. Detailed routing ended
+with 0 violations. Its ECO found setup 7.9 ps short at SS on three
+endpoints and repaired it with eight cells, routing every signal wire
+again::
+
+   Routed
+     SS  setup WNS     -7.9 ps  TNS       -9.1 ps   hold WNS     26.6 ps
+     FF  setup WNS    153.3 ps  TNS        0.0 ps   hold WNS      6.0 ps
+   Repair: 8 cells new or resized, 61694 nets routed again
+   After ECO
+     SS  setup WNS     14.0 ps  TNS        0.0 ps   hold WNS     26.4 ps
+     FF  setup WNS    164.6 ps  TNS        0.0 ps   hold WNS      6.0 ps
+
+The top's tree stage inserted 646 hold buffers, with chains 16 and 17
+stitched along the tree and every functional driver unchanged. Its ECO
+repaired one slew pin and took FF hold to its 6 ps aim::
+
+   Routed
+     SS  setup WNS      1.7 ps  TNS        0.0 ps   hold WNS     17.9 ps
+     FF  setup WNS    187.9 ps  TNS        0.0 ps   hold WNS      5.9 ps
+   Routed: 1 pins over their slew limit, 0 over their capacitance limit
+   Repair: 7 cells new or resized, 25726 nets routed again
+   After ECO
+     SS  setup WNS      8.2 ps  TNS        0.0 ps   hold WNS     17.5 ps
+     FF  setup WNS    186.8 ps  TNS        0.0 ps   hold WNS      6.0 ps
+
+Verdicts
+========
+
+::
+
+   SIGNOFF PASS xdb_port: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+   SIGNOFF OPEN xdb_bridge (not signed off): 26 passed; open: ir, drc;
+   not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+   fail drop/VDD: 4.3576 % (at most 0.8), 30.5 mV at u_port0 (43.344, 125.304)
+   fail drop/VSS: 3.9966 % (at most 0.8), 28 mV at u_port0 (43.152, 125.304)
+   fail rule/M4.W.3: 1076 of 'M4 vertical width may not be an even integer
+        multiple of its minimum width' ... stock blocks have none
+
+The top is open on its two ``tool:`` rows alone, tried again on this
+layout with the same result as on release 1.0 (``signoff/pending``):
+sign-off loads each partition at one node of its M5 straps, and leaves
+the SRAMs inside the partition's GDS empty. ``make ir-flat`` and ``make
+drc-nested`` stand in (Own checks below).
+
+The release checkout has no specification lock beside it, so its runs
+read ``lock`` as N/A. ``signoff lock`` in the project's own checkout at
+commit 8db6af7 passes (7 locked files, ``tb/`` among them, unchanged
+since commit c1d0489). ``record`` is N/A because both runs wrote their figures
+(``--record``) instead of comparing them; ``runs/signoff.csv`` is that
+record.
+
+Figures before and after
+========================
+
+Release 1.0's figures are those of its release run
+(``runs/release_1_0.rst``); its power components come from ``signoff run
+--only power`` on the partition rebuilt from commit 5e33251, as above.
+Hold-cell figures are ``make area-report``'s.
+
+.. table:: Partition, release 1.0 against release 1.1
+
+   ==========================  ==============  ==============
+   Figure                      Release 1.0     Release 1.1
+   ==========================  ==============  ==============
+   hold cells                  8,874           2,656
+   hold cells, share of area   9.33%           2.99%
+   standard cell area          9,707.8 um2     9,074.4 um2
+   placed cells                67,325          61,116
+   setup at SS (sign-off)      +1.5 ps         +17.2 ps
+   hold at SS / FF             +18.5 / +7.5    +26.4 / +6.0
+   power                       53.66 mW        53.60 mW
+   internal power              31.35 mW        31.31 mW
+   switching power             4.58 mW         4.55 mW
+   leakage power               0.734 mW        0.732 mW
+   clock power                 6.42 mW         6.42 mW
+   sequential power            8.94 mW         8.95 mW
+   combinational power         1.81 mW         1.73 mW
+   static drop                 0.57%           0.57%
+   skew                        34.9 ps         33.1 ps
+   ==========================  ==============  ==============
+
+.. table:: Top, release 1.0 against release 1.1
+
+   ==========================  ==============  ==============
+   Figure                      Release 1.0     Release 1.1
+   ==========================  ==============  ==============
+   hold cells                  not kept        647
+   hold cells, share of area   4.70%           1.63%
+   standard cell area          2,985.2 um2     2,891.0 um2
+   setup at SS (sign-off)      +40.9 ps        +3.7 ps
+   hold at SS / FF             +5.9 / +6.3     +17.5 / +8.1
+   power                       217.3 mW        217.0 mW
+   clock skew                  41.9 ps         44.5 ps
+   drc markers judged          1,076 (tool)    1,076 (tool)
+   router violations           0               0
+   ==========================  ==============  ==============
+
+The release 1.0 count of the top's hold cells was not kept, only its
+share. The top's setup margin fell from +40.9 to +3.7 ps at SS; the
+ECO left it at +8.2 ps with the flow's own extraction. Sign-off's worst
+setup path at SS runs from ``u_port0``'s chain output to the top's
+``scan_out[1]`` port (+3.7 ps), which the ``func`` constraints time at
+the core period; the same path of ``u_port1`` follows at +11.3 ps. It
+starts at ``u_port0``'s late clock tap (Flat timing and clock).
+
+Flat timing and clock
+=====================
+
+The flat runs link both levels' final netlists with sign-off's
+parasitics of the partition copies and of the top, with propagated
+clocks. The figures below are those of ``make flat-timing`` and ``make
+clock-report`` run in the release checkout on the release run's sign-off
+outputs while ``make signoff`` was in its top sign-off
+(``CHECKS=build/checks_early``); ``make signoff`` ran them again after it.
+
+.. table:: Flat timing of the release 1.1 layouts
+
+   ====  ======  ==============  ===========
+   Mode  Corner  Setup WNS       Hold WNS
+   ====  ======  ==============  ===========
+   func  SS      +18.0 ps        +17.5 ps
+   func  TT      +137.8 ps       +16.4 ps
+   func  FF      +211.1 ps       +7.7 ps
+   scan  SS      +5,140.7 ps     +17.5 ps
+   scan  TT      +5,400.6 ps     +16.4 ps
+   scan  FF      +5,545.7 ps     +7.7 ps
+   ====  ======  ==============  ===========
+
+.. table:: Core clock, flat
+
+   ======  ===========  =========  ===========
+   Corner  Tap spread   Skew       Insertion
+   ======  ===========  =========  ===========
+   SS      12.7 ps      69.8 ps    514.3 ps
+   TT      12.8 ps      66.2 ps    384.1 ps
+   FF      13.8 ps      64.7 ps    311.2 ps
+   ======  ===========  =========  ===========
+
+The tap spread is within its 20 ps, but it grew from release 1.0's 9.8 ps
+at SS (4.1 ps at FF). At FF ``u_port0``'s tap arrives at 108.9 ps, against
+95.1 to 98.7 ps at the other partition taps and 97.6 ps at the spine's.
+The tree stage balanced the taps to 6.6 ps at SS with placement
+parasitics (``htree:   spread 6.6``); the spread of the routed tree was
+not balanced again. This is what breaks the budgets below.
+
+Budgets
+=======
+
+``make budgets BUDGET_LAYOUTS="commit 33d9465"`` ran in the release
+checkout on the release run's sign-off outputs and **failed**::
+
+   BUDGETS FAIL func hold s_ in u_port0: earliest arrival -10.9 ps against the planned -5.0 ps (u_port0/hold11752/A)
+   BUDGETS FAIL func hold n_ in u_port0: earliest arrival -10.9 ps against the planned -5.0 ps (u_port0/hold12154/A)
+
+Every other copy keeps the inputs' hold minimum (-0.7 to +2.0 ps), and
+the two groups of ``u_port0`` miss it by the same 5.9 ps, which points to
+that copy's clock and not its wiring: the late tap above. Every boundary
+cell keeps at least 20.1 ps of hold slack in the flat run at FF, so no
+path fails; the partition was built for earlier data than the top now
+gives ``u_port0`` against its clock. The least setup margin is 22.0 ps
+(``s_`` outputs of ``u_port0``). The table is ``doc/budgets_table.rst``,
+and the miss stands in ``signoff/pending``. Balancing the taps at the
+routing stage with extracted parasitics, at FF as well as SS, is the next
+change; it was not made or run in this release.
+
+Own checks
+==========
+
+``make signoff`` ran every own check after the top's sign-off (``-j 4``).
+The scan simulations found their inputs unchanged since the runs started
+by hand and reported those verdicts::
+
+   scan-shift xdb_port: inputs unchanged since the run of 02:02, whose verdict follows
+   SCAN PASS: 4 chains shifted 128 bits each after their lengths
+   scan-shift xdb_bridge: inputs unchanged since the run of 05:22, whose verdict follows
+   SCAN PASS: 18 chains shifted 128 bits each after their lengths
+   XSTATE PASS: 689 checks, no control output unknown after reset
+   AREA PASS: xdb_port hold 2.99%, SLVT 0.04%
+   AREA PASS: xdb_bridge hold 1.63%, SLVT 0.02%
+   NESTED PASS: 1076 M4.W.3 markers, all inside the 20 SRAM footprints of the xdb_port instances
+   FLATIR VDD  every cell   worst   7.70 mV (1.10%, limit 2.00%) at u_port0/u_eg_tagtab.u_macro (8.0320, 77.1840)
+   FLATIR VDD  partition M5 worst   6.47 mV (0.92%, share 0.80%) at u_port1/m5_probe_VDD/2442 (171.2880, 26.7840)
+   FLATIR OVER VDD partition M5 drop 0.92% over the top's 0.80% share
+   FLATIR VDD  top cells    worst   2.15 mV (0.31%, limit 0.80%) at htree_tap_port1 (176.7420, 125.5500)
+   FLATIR VSS  every cell   worst   7.99 mV (1.14%, limit 2.00%) at u_port0/u_eg_tagtab.u_macro (8.0320, 76.8000)
+   FLATIR VSS  partition M5 worst   6.41 mV (0.92%, share 0.80%) at u_port1/m5_probe_VSS/3463 (171.0960, 31.7760)
+   FLATIR OVER VSS partition M5 drop 0.92% over the top's 0.80% share
+   FLATIR VSS  top cells    worst   2.03 mV (0.29%, limit 0.80%) at htree_tap_port1 (176.7420, 125.2800)
+   FLATIR PASS
+
+``make ir-flat`` thus stands in for the top's ``ir`` rows on the final
+top, with the top's own sign-off power (2.64 mW in its cells) and the
+partition's (53.60 mW a copy). The partitions' M5 straps read 0.92%
+against the top's 0.8% share, which stays in ``signoff/pending``.
+
+When this record was written, ``make signoff`` was still in its flat
+timing runs, whose figures above come from the same sessions run early;
+its exit status is not yet recorded here.
+
+Hand-off
+========
+
+``make handoff`` ran in the release checkout after the top's sign-off
+(463 s) and passed::
+
+   xdb_port.func.sdc: clocks clk, 1809 port delays, reference pins u_ig_front.g_class[0].u_queue.g_entry[2].entry[35]$_DFF_P_/CLK
+   xdb_bridge.func.sdc: clocks clk pclk, 6094 port delays, reference pins apb_prdata[27]$_DFF_P_/CLK u_spine.counts[707]$_DFF_P_/CLK
+   xdb_port.lef: 907 signal pins, VDD and VSS with 30 M5 shapes, obstructions M1 to M5
+   xdb_bridge.lef: 3051 signal pins, VDD and VSS with 72 M7 shapes, obstructions M1 to M7
+   Clock-to-output at 3 fF, worst output
+     level       clock        slow (ps)   typical (ps)      fast (ps)  worst output (slow)
+     xdb_port    clk              590.1          428.7          339.4  scan_out[1]
+     xdb_bridge  clk              941.6          725.6          597.9  scan_out[1]
+     xdb_bridge  pclk             277.1          197.3          152.7  apb_pready
+   HANDOFF PASS: 24 views, build/handoff/MANIFEST written
+
+The 24 views include the stand-alone SDC of each level and mode, which
+source no file, and the chain files of both levels. The worst
+clock-to-output of the partition grew from 566.2 to 590.1 ps (slow) and
+that of the bridge from 859.4 to 941.6 ps, both at ``scan_out[1]``: the
+chains now end where the walk of the clock tree ends, not next to their
+output pin, and at the top that output also starts at ``u_port0``'s late
+tap.
+
 
 Clean-checkout run of 1eabfda
 =============================
@@ -267,8 +538,25 @@ Further draws
 layout of 1eabfda with ``--seed 2`` and ``--seed 3``, each with its own
 ``--out``. Both drew 45 of the partition's 225 DRC windows and found no
 marker outside the rules that stock blocks break too (15,509 and 15,276
-such markers). Where those windows lie was not extracted, so the number
-of windows that the three draws cover together is not known.
+such markers). Where those windows lie was not extracted.
+
+On the release layout (33d9465) ``--only drc`` ran again with ``--seed 2``
+and ``--seed 3`` (1,355 s and 1,322 s, each with its own ``--out``). Both
+passed: 45 windows each, no marker outside the rules that stock blocks
+break too (15,553 and 15,266 such markers). ``runs/experiments/drc_windows.py``
+names each drawn window by the centre of its M1 shapes and counts them::
+
+   signoff/xdb_port: 45 windows
+   seeds/port_drc_2: 45 windows
+   seeds/port_drc_3: 45 windows
+   signoff/xdb_port and seeds/port_drc_2: 10 shared
+   signoff/xdb_port and seeds/port_drc_3: 12 shared
+   seeds/port_drc_2 and seeds/port_drc_3: 8 shared
+   together: 107 windows
+
+So the three draws together checked 107 of the partition's 225 windows;
+the other 118 were not checked by sign-off's DRC. The script stops on a
+folder without window files (seen once on an empty folder).
 
 .. table:: Mutant draws of the partition
 
@@ -330,16 +618,14 @@ new tests for the same reason:
 Not done
 ========
 
-* ``make signoff`` from a clean checkout of the corrected flow, with make
-  status 0. The run of 1eabfda was stopped after the partition's sign-off
-  failed, so no top of release 1.1 was routed or signed off, and the
-  flat timing, clock, area, drop and nested DRC checks did not run on it.
-* ``runs/signoff.csv`` still holds release 1.0's figures, since the run of
-  1eabfda was not signed off.
-* ``make budgets`` and ``make handoff`` from release 1.1's layouts. The
-  hand-off SDC views now stand alone (``make test-handoff-sdc`` rejects
-  an SDC that sources sign-off's helper), but ``make handoff`` has not run
-  end to end with them.
-* ``make ir-flat`` on a final top with the top's own sign-off power.
-* The top's ``--seed`` DRC draws, and the positions of the partition's
-  drawn DRC windows.
+* ``make budgets`` fails on the release layouts (Budgets above). The taps
+  were not balanced again after routing, and no layout with that change
+  was built.
+* The top's chains 16 and 17 stay 2,948 and 191 flops long: chain 17 holds
+  every ``pclk`` register, and balancing them would need a chain that
+  mixes clocks through a lock-up latch, which was not built.
+* The top's ``--seed`` DRC draws did not run; its sign-off run checked 203
+  of its 1,014 windows.
+* The partition's and the top's surviving mutants of the extra draws are
+  listed and not answered by new tests, since ``tb/`` is held at the
+  locked bench.

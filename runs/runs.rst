@@ -34,4 +34,6 @@ at the worst corner with the number of failing endpoints in the record.
    2026-12-25  xdb_bridge  a6a2150     tree, leaf   +6.1     0        +10.0 (FF)  n/a       n/a    2,918 um2   ``release_1_1.rst``
    2026-12-25  xdb_port    a6a2150     sign-off,    +5.2     0        +9.4 (FF)   0         0      9,072 um2   ``release_1_1.rst``
                                        equiv fail
+   2026-12-26  xdb_port    a6a2150     release 1.1  +17.2    0        +6.0 (FF)   0         0      9,074 um2   ``release_1_1.rst``
+   2026-12-26  xdb_bridge  a6a2150     release 1.1  +3.7     0        +8.1 (FF)   0         1,076  2,891 um2   ``release_1_1.rst``
    ==========  ==========  ==========  ===========  =======  =======  ==========  ========  =====  ==========  =============================

@@ -1,31 +1,31 @@
 name,figure,value
 xdb_bridge,bench_headers_per_cycle,1
 xdb_bridge,bench_latency_cycles,6
-xdb_bridge,cell_area_um2,2985.2
+xdb_bridge,cell_area_um2,2891
 xdb_bridge,core_area_um2,96189.5
 xdb_bridge,die_area_um2,96881
 xdb_bridge,excepted_endpoints,6156
 xdb_bridge,exceptions,10
-xdb_bridge,hold_slack_ns,0.005927
+xdb_bridge,hold_slack_ns,0.008078
 xdb_bridge,max_delays_ns,11
 xdb_bridge,period_ns,1
-xdb_bridge,power_mw,217.258
-xdb_bridge,setup_slack_ns,0.040877
+xdb_bridge,power_mw,217.021
+xdb_bridge,setup_slack_ns,0.00371
 xdb_bridge,synth_cells,17966
 xdb_bridge,timed_endpoints,22301
-xdb_bridge,wire_length_um,235081
+xdb_bridge,wire_length_um,230697
 xdb_port,bench_headers_per_cycle,1
 xdb_port,bench_latency_cycles,6
-xdb_port,cell_area_um2,9699.62
+xdb_port,cell_area_um2,9074.39
 xdb_port,core_area_um2,19683
 xdb_port,die_area_um2,20034.1
 xdb_port,excepted_endpoints,6174
 xdb_port,exceptions,4
-xdb_port,hold_slack_ns,0.007898
+xdb_port,hold_slack_ns,0.006038
 xdb_port,max_delays_ns,11
 xdb_port,period_ns,1
-xdb_port,power_mw,53.5068
-xdb_port,setup_slack_ns,0.013393
+xdb_port,power_mw,53.5955
+xdb_port,setup_slack_ns,0.017188
 xdb_port,synth_cells,54156
 xdb_port,timed_endpoints,64304
-xdb_port,wire_length_um,418189
+xdb_port,wire_length_um,416176

@@ -9,42 +9,40 @@ the return traffic back. A spine (`xdb_spine`) between the partitions holds the
 APB3 slave, the table-write broadcast, the event counters and the first-error
 capture.
 
-The partition is signed off: the clean-checkout release run of commit
-639e09b ends SIGNOFF PASS for `xdb_port` (28 checks, `signoff` 1.6d). The
-top, `xdb_bridge`, is **not signed off**. Its run on the same layouts ends
-SIGNOFF OPEN: every check passes but `ir` and `drc`, which stand as `tool:`
-rows in `signoff/pending`. Both are faults of the sign-off command's
-handling of a hard partition inside the top (see Open items), and an own
-check stands in for each. Release 1.0 is the layouts of commit 639e09b
-with the documents of commit 5e33251 (`runs/release_1_0.rst`).
+Release 1.1 is the layouts of commit 33d9465 (`runs/release_1_1.rst`).
+Its clean-checkout run of `make signoff` ends SIGNOFF PASS for `xdb_port`
+(27 checks, `signoff` 1.6d). The top, `xdb_bridge`, is **not signed off**:
+its run ends SIGNOFF OPEN, with every check passing but `ir` and `drc`,
+which stand as `tool:` rows in `signoff/pending`. Both are faults of the
+sign-off command's handling of a hard partition inside the top (see Open
+items), and an own check stands in for each. Release 1.1 stitches the scan
+chains along the clock tree, which took the hold cells from 9.33% to 2.99%
+of the partition's cell area and from 4.70% to 1.63% of the top's. It is
+**not complete**: `make budgets` fails on the input hold minimum of
+`u_port0`, whose H-tree tap arrives late once routed (Open items).
+Release 1.0 is the layouts of commit 639e09b with the documents of commit
+5e33251 (`runs/release_1_0.rst`).
 
-Release 1.1, which stitches the scan chains again along the clock tree to
-recover the hold cells of the chains, is not yet built. Its first
-clean-checkout run (commit 1eabfda) brought the partition's hold cells
-from 9.33% to 2.95% of cell area, but failed equivalence on six registers
-through a fault of the new stitching, which commit 75fb521 corrects and
-now checks at the tree stage (`runs/release_1_1.rst`). No layout of the
-corrected flow has been signed off.
-
-<img src="runs/pictures/xdb_bridge_route_release.png" width="300" alt="xdb_bridge routed">
+<img src="runs/pictures/xdb_bridge_route_33d9465.png" width="300" alt="xdb_bridge routed">
 
 Top level after detailed routing: four partition columns, mirrored in pairs
-about the spine, with the H-tree on M6 and M7 (release run, commit 639e09b).
-The partition's placed cells, SRAMs and pin edges are in
-`runs/pictures/xdb_port_final.png` (release run, commit 639e09b).
+about the spine, with the H-tree on M6 and M7 (release 1.1 run, commit
+33d9465). The partition's placed cells, SRAMs and pin edges are in
+`runs/pictures/xdb_port_final_33d9465.png` (the same run).
 
 ## Targets and results
 
 The table compares the statement of work's targets with the clean-checkout
-release run (`runs/release_1_0.rst`, `signoff` 1.6d, layouts of commit 639e09b).
+release 1.1 run (`runs/release_1_1.rst`, `signoff` 1.6d, layouts of commit
+33d9465).
 Slack figures rest on the typical-only SRAM views with a 10% derate, so they
 are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +1.5 ps (flat run +16.5 ps) |
-| Hold at SS and FF, partition | >= 0 | sign-off +18.5 ps at SS, +7.5 ps at FF |
-| Setup and hold, top | >= 0 | sign-off setup +40.9 ps at SS; hold +5.9 ps at SS, +6.3 ps at FF |
+| Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +17.2 ps (flat run +18.0 ps) |
+| Hold at SS and FF, partition | >= 0 | sign-off +26.4 ps at SS, +6.0 ps at FF |
+| Setup and hold, top | >= 0 | sign-off setup +3.7 ps at SS; hold +17.5 ps at SS, +8.1 ps at FF |
 | Setup and hold, flat over both levels | >= 0 | see the flat-run table below |
 | Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) |
 | Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) |
@@ -53,27 +51,27 @@ are estimates.
 | Partition outline | at most 20,035 um2 (goal) | die 82.08 x 244.08 um (20,034 um2), core 81.0 x 243.0 um, 3.00:1 |
 | Top outline | at most 96,882 um2 (goal) | die 386.658 x 250.56 um (96,881 um2), core 385.56 x 249.48 um |
 | Channels between partitions | <= 10 um | 8.05 to 8.14 um |
-| Tap spread at SS | <= 20 ps | 9.8 ps flat at SS (`make clock-report`) |
-| Skew over all flops | <= 100 ps | 70.2 ps flat at SS |
-| Insertion, root to any flop | <= 600 ps | 509.6 ps flat at SS |
-| Hold buffers | < 10% of cell area | top 4.70%, partition 9.33% (`make area-report`) |
-| SLVT share | <= 35% of cells | top 0.03%, partition 0.04% (`make area-report`) |
-| Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.57% at sign-off; top 0.57% on VDD and 0.29% on VSS by `make ir-top` (sign-off's figure is a `tool:` row); both levels flat by `make ir-flat` on the placed top with the partition's sign-off power, 1.14% at the worst cell and 0.92% on both rails at the partitions' M5 straps, over the top's 0.8% (`runs/flat_ir.rst`) |
+| Tap spread at SS | <= 20 ps | 12.7 ps flat at SS, 13.8 ps at FF (`make clock-report`) |
+| Skew over all flops | <= 100 ps | 69.8 ps flat at SS |
+| Insertion, root to any flop | <= 600 ps | 514.3 ps flat at SS |
+| Hold buffers | < 10% of cell area | top 1.63%, partition 2.99% (`make area-report`); release 1.0 4.70% and 9.33% |
+| SLVT share | <= 35% of cells | top 0.02%, partition 0.04% (`make area-report`) |
+| Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.57% at sign-off; top's own cells 0.31% (VDD) and 0.29% (VSS) and every cell 1.14% at most by `make ir-flat` on the final top (sign-off's top figure is a `tool:` row); 0.92% on both rails at the partitions' M5 straps, over the top's 0.8% share |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches (top sign-off, every module) |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 in control at both levels |
-| Partition port budgets | rebuilt budgets within those the partition was built to | `make budgets` passes: 36 groups over 4 copies, least margins 1.3 ps (input hold) and 18.6 ps (setup) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 in control; top 30 of 30 and 19 of 20 (survivor: `xdb_tag_alloc.sv` line 189, `age[i] != 2'd3` stuck at 1); top draws 2 and 3: 26 and 28 of 30, 18 and 16 of 20 |
+| Partition port budgets | rebuilt budgets within those the partition was built to | **missed**: `make budgets` fails on the hold minimum of the `s_` and `n_` inputs of `u_port0`, -10.9 ps against -5 ps; least setup margin 22.0 ps |
 
 The flat runs (`make flat-timing`) read both levels' final netlists and
-sign-off's extracted parasitics of the release run:
+sign-off's extracted parasitics of the release 1.1 run:
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | +16.5 ps | +5.9 ps |
-| func | TT | +170.6 ps | +7.8 ps |
-| func | FF | +234.7 ps | +6.3 ps |
-| scan | SS | +5,253.9 ps | +5.9 ps |
-| scan | TT | +5,475.8 ps | +7.8 ps |
-| scan | FF | +5,598.2 ps | +6.3 ps |
+| func | SS | +18.0 ps | +17.5 ps |
+| func | TT | +137.8 ps | +16.4 ps |
+| func | FF | +211.1 ps | +7.7 ps |
+| scan | SS | +5,140.7 ps | +17.5 ps |
+| scan | TT | +5,400.6 ps | +16.4 ps |
+| scan | FF | +5,545.7 ps | +7.7 ps |
 
 RTL freeze: the RTL is frozen at commit a6a2150. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -142,29 +140,32 @@ committed files.
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
 reason. Release 1.1 is open:
 
-- **No clean-checkout run of the corrected flow.** The run of 1eabfda
-  failed `equiv`, `rtl` and `gatesim` at the partition (six registers fed
-  by two repair buffers that the restitch moved), and the top was stopped
-  in its routing stage. The corrected flow (75fb521) has been run through
-  the tree stages of both levels, where its check of functional drivers
-  and sign-off's `equiv` pass. Its partition, routed in a scratch folder,
-  holds 2.99% hold cells and passes `equiv`, but was not taken through
-  its ECO, finish or sign-off. `make signoff`, the extra `--seed` draws, `make budgets` and
-  `make handoff` have not run on it, and `runs/signoff.csv` still holds
-  release 1.0's figures.
-- **Top drop over both grids.** `make ir-flat` ran only on the placed top
-  of this machine's rebuild, with the partition's sign-off power and a
-  stand-in for the top's own cells: 1.10% (VDD) and 1.14% (VSS) at the
-  worst cell against 2%, and 0.92% on both rails at the partitions' M5
-  straps, over the top's 0.8% share (`runs/flat_ir.rst`). It has not run
-  on a final top.
-- **Partition power.** On the layout of 1eabfda the partition drew
-  53.58 mW against release 1.0's 53.66 mW. The SRAMs' fixed 36.5 mW is
-  most of it, so the recovered hold cells save little power.
+- **Partition budgets.** `make budgets` fails on the release layouts: the
+  `s_` and `n_` inputs of `u_port0` arrive 10.9 ps before that copy's
+  clock reference at FF, against the -5 ps that the partition was built
+  to. Every other copy keeps it (-0.7 to +2.0 ps), and every boundary cell
+  keeps at least 20.1 ps of hold slack in the flat run, so no path fails.
+  The cause is `u_port0`'s H-tree tap, which arrives 10 to 13.8 ps after
+  the other taps at FF once routed; the tree stage balanced the taps to
+  6.6 ps at SS with placement parasitics and nothing balances them after
+  routing. Sign-off's worst setup path at the top (+3.7 ps at SS) also
+  starts at that tap.
+- **Top drop over both grids.** `make ir-flat` on the final top, with
+  both levels' sign-off power, passes: 1.10% (VDD) and 1.14% (VSS) at the
+  worst cell against 2%, and 0.31% and 0.29% at the top's own cells
+  against 0.8%. At the partitions' M5 straps it reads 0.92% on both
+  rails, over the top's 0.8% share, which stands in `signoff/pending`.
+- **Partition power** fell only from 53.66 to 53.60 mW. The SRAMs' fixed
+  36.5 mW is most of it, so the recovered hold cells save little power.
 - **Top chains 16 and 17** stay 2,948 and 191 flops long, because chain 17
   holds every `pclk` register and no chain mixes clocks.
+- **Mutants.** The top's sign-off draw leaves one control survivor
+  (`xdb_tag_alloc.sv` line 189), and the extra draws with `--seed 2` and
+  `--seed 3` leave those listed in `runs/release_1_1.rst`. The bench is
+  held at the locked one, so none is answered by a new test yet.
 
-Status of the release 1.0 run (`runs/release_1_0.rst`):
+The `ir` and `drc` rows of the top are those of release 1.0, tried again
+on the release 1.1 layout with the same figures:
 
 - **Top, `ir` (`tool:` rows on VDD and VSS).** Sign-off's drop analysis
   gives each instance one node, so each partition's whole 53.7 mW enters
@@ -176,7 +177,7 @@ Status of the release 1.0 run (`runs/release_1_0.rst`):
   so that each partition draws its current through its own grid and the
   top's M6 and M7 straps, and it holds every cell to 2% and the
   partitions' M5 straps and the top's cells to 0.8% (`runs/flat_ir.rst`).
-  On the release run `make ir-top`, which leaves the partitions' nodes
+  On the release 1.0 run `make ir-top`, which leaves the partitions' nodes
   out, gave 0.57% on VDD and 0.29% on VSS.
 - **Top, `drc` M4.W.3 (`tool:` row).** 1,076 markers, each the M4
   enclosure of a partition grid via onto an SRAM's M4 supply bar. The SRAMs
@@ -186,17 +187,21 @@ Status of the release 1.0 run (`runs/release_1_0.rst`):
   ways and fails at one level or the other (`runs/closure.rst`). `make
   drc-nested`, which fails on any such marker off the SRAMs, stands in.
 - Sign-off's `drc` runs the deck on a sample of 10 um windows (45 of the
-  partition's 225, 203 of the top's 1,014). The other windows were not
-  checked by it.
-- Hold at the top is +5.9 ps at SS. The ECO aims 6 ps, and the full
-  reroute after the repair can take part of it back.
-- The partition's setup margin at SS is +1.5 ps at sign-off. It is built
+  partition's 225, 203 of the top's 1,014). On the release 1.1 partition
+  three draws (the run's and `--seed 2` and `3`) checked 107 of its 225
+  windows together; the others were not checked by it, nor were the top's
+  undrawn windows.
+- Hold at the top is +17.5 ps at SS and +8.1 ps at FF in release 1.1
+  (release 1.0: +5.9 ps at SS). The ECO aims 6 ps, and the full reroute
+  after the repair can take part of it back.
+- In release 1.0 the partition's setup margin at SS was +1.5 ps at
+  sign-off (release 1.1: +17.2 ps, after an ECO from -7.9 ps). It is built
   to the rebuilt input budgets (500 ps south, 650 ps north), and five
   endpoints behind `n_eg_hdr` inputs, whose paths carry two hold buffers
   each, needed the ECO (-22.8 ps after routing). The flat run, which times those paths with the top's
   real arrivals, gives +16.5 ps. The input hold budget is kept by 1.3 ps
   (`u_port1`, -3.7 ps against -5 ps).
-- The first whole top run of the release failed its `record` check alone:
+- The first whole top run of release 1.0 failed its `record` check alone:
   the recorded setup slack (+11.2 ps, earlier layout) was out of date
   against +40.9 ps. The figures were recorded again and the top's run
   repeated on the same layouts (`runs/release_1_0.rst`).
@@ -204,8 +209,9 @@ Status of the release 1.0 run (`runs/release_1_0.rst`):
   folder counts the partitions at 0 mW with only a note, and passes `ir`
   falsely. `make signoff` starts the top's run only after the partition's
   has ended.
-- Two clean builds of the partition are byte for byte the same through
-  its ECO stage (`runs/closure.rst`). The finish stage and the top were
+- Two clean builds of the release 1.0 partition are byte for byte the
+  same through its ECO stage (`runs/closure.rst`); release 1.1's partition
+  tree stage came out the same in two builds (`4_cts.odb` f0210d659e91). The finish stage and the top were
   built once, so their repeatability was not checked.
 - The top's bench catches survivor 105 (a stage valid bit without reset)
   only with a reset held for one clock edge in scan mode, which the
