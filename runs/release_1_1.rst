@@ -148,13 +148,17 @@ Release run
 
 ``make signoff`` was started at 23:45 UTC on 2026-12-25 in a clean
 checkout of commit 33d9465 with an empty build folder, on this machine,
-with no other build on it. The partition's stages, its sign-off and the
-top's stages each ran once. While it ran, the scan simulation of each
+with no other flow build on it. The partition's stages, its sign-off and
+the top's stages each ran once. While it ran, the scan simulation of each
 level was started by hand (``make scan-shift-port``,
 ``make scan-shift-bridge``) in the same checkout as soon as sign-off had
 written that level's netlist, so that the recursive own checks found its
-verdict kept for the same inputs; the top's mutant draws ran in another
-checkout on the same RTL, and the partition's DRC draws in this one.
+verdict kept for the same inputs. The top's mutant draws (4 cores each,
+during the partition's routing) ran in another checkout on the same RTL,
+the partition's DRC draws (3 cores each, during the top's routing) in
+this one, and ``make budgets``, ``make handoff`` and early flat timing
+and clock sessions (``CHECKS=build/checks_early``) during the top's
+sign-off, so the stage times are those of a shared machine.
 
 .. table:: Stage times of the release run (s)
 
@@ -375,9 +379,18 @@ top, with the top's own sign-off power (2.64 mW in its cells) and the
 partition's (53.60 mW a copy). The partitions' M5 straps read 0.92%
 against the top's 0.8% share, which stays in ``signoff/pending``.
 
-When this record was written, ``make signoff`` was still in its flat
-timing runs, whose figures above come from the same sessions run early;
-its exit status is not yet recorded here.
+``make signoff``'s own flat timing and clock runs gave the same figures
+as the early sessions above (every ``FLAT PASS`` and ``CLOCK PASS`` line
+equal), and no line of its log reads FAIL. It ended at 06:54 UTC on
+2026-12-26 with status 0::
+
+   FLAT PASS scan FF: setup 5545.7 ps, hold 7.7 ps, propagated clocks
+   MAKE STATUS 0
+
+Status 0 means that both sign-off runs ended without a failed check (the
+top's open rows are not failures) and that every own check passed. It
+does not cover ``make budgets``, which is not part of ``make signoff``
+and failed (Budgets above).
 
 Hand-off
 ========

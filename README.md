@@ -10,8 +10,9 @@ APB3 slave, the table-write broadcast, the event counters and the first-error
 capture.
 
 Release 1.1 is the layouts of commit 33d9465 (`runs/release_1_1.rst`).
-Its clean-checkout run of `make signoff` ends SIGNOFF PASS for `xdb_port`
-(27 checks, `signoff` 1.6d). The top, `xdb_bridge`, is **not signed off**:
+Its clean-checkout run of `make signoff` ended with status 0, every own
+check passing, and SIGNOFF PASS for `xdb_port` (27 checks, `signoff`
+1.6d). The top, `xdb_bridge`, is **not signed off**:
 its run ends SIGNOFF OPEN, with every check passing but `ir` and `drc`,
 which stand as `tool:` rows in `signoff/pending`. Both are faults of the
 sign-off command's handling of a hard partition inside the top (see Open
