@@ -782,8 +782,38 @@ At FF ``u_port0``'s tap now comes 0.5 ps after the larger spine tap (3.6
 ps at 02ce127), which is what its input hold budget needs; at SS the
 spread grew from 8.2 to 15.0 ps, because the partition taps came out 5
 to 8 ps earlier against the spine taps than the tree stage's estimates
-gave. The change thus trades SS spread for FF spread and is not yet
-shown to be better: its ECO, sign-off and ``make budgets`` were not run.
+gave. The change thus trades SS spread for FF spread.
+
+Budgets of the routed top before its ECO
+----------------------------------------
+
+To judge the two routed tops on the figure that failed, before their
+ECO, the flat sessions of ``make budgets`` were run on each routed
+database (``5_route.odb``) with the ECO stage's extraction of it
+(``runs/experiments/routed_taps.tcl``) and a netlist without tap cells
+(``runs/experiments/routed_netlist.tcl``); the partition's netlist,
+SPEF and own sessions were those of the release run. For 02ce127 only
+the FF sessions ran, to compare the estimate with its sign-off figure:
+
+.. table:: Earliest input arrival at FF, ``s_`` / ``n_`` inputs (ps, planned -5.0)
+
+   ==========  ==================  ==================  ==================
+   Copy        02ce127, estimate   02ce127, sign-off   a630bc2, estimate
+   ==========  ==================  ==================  ==================
+   ``u_port0`` -5.5 / -5.5         -5.1 / -5.1         -3.3 / -3.3
+   ``u_port1`` -0.3 / -0.2         +0.2 / +0.2         -2.8 / -2.8
+   ``u_port2`` -2.8 / -2.8         -2.7 / -2.8         -1.3 / -1.3
+   ``u_port3`` -1.1 / -1.1         -1.1 / -1.1         +0.3 / +0.3
+   ==========  ==================  ==================  ==================
+
+On 02ce127 the estimate reads 0.4 to 0.5 ps worse than sign-off at
+``u_port0`` and ``u_port1``.
+On a630bc2 every group of the four copies keeps its budget (``BUDGETS
+PASS: 36 port groups``, all four sessions): the least hold margin is
+1.7 ps (``u_port0``'s ``s_`` and ``n_`` inputs) and the least setup
+margin 20.0 ps (``s_`` outputs of ``u_port1``), against 19.4 ps on
+02ce127's sign-off. The SS spread of 15.0 ps stays inside the 20 ps
+limit, so a630bc2 is the flow of the next release run.
 
 
 Not done
@@ -792,8 +822,9 @@ Not done
 * ``make budgets`` fails on the release layouts (Budgets above), and by
   0.1 ps on the scratch build of 02ce127 (H-tree after the release run).
   The balance at SS and FF (a630bc2) was judged at the tree stage and on
-  the routed top only, where it widens the SS tap spread to 15.0 ps; no
-  layout of it has been signed off, and no clean checkout of either
+  the routed top before its ECO, where it widens the SS tap spread to
+  15.0 ps and the flat budget sessions pass (-3.3 ps at ``u_port0``);
+  no layout of it has been signed off, and no clean checkout of either
   commit has been built.
 * The top's chains 16 and 17 stay 2,948 and 191 flops long. Chain 17 holds
   every ``pclk`` register, so the two can only be balanced by a chain that

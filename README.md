@@ -160,8 +160,11 @@ reason. Release 1.1 is open:
   to -5.1 ps against -5 ps, still a miss. Commit a630bc2 balances the taps
   at SS and FF together; on its routed top (scratch, not signed off)
   `u_port0`'s tap comes 0.5 ps after the spine's larger tap at FF (3.6 ps
-  at 02ce127), but the tap spread at SS grows from 8.2 to 15.0 ps, so it
-  is not yet shown to be better. Neither commit has had a clean-checkout
+  at 02ce127), and the tap spread at SS grows from 8.2 to 15.0 ps, inside
+  its 20 ps limit. The flat budget sessions on that routed top, before
+  its ECO and with the ECO stage's extraction, keep every budget
+  (`u_port0`'s inputs at -3.3 ps; the same estimate read -5.5 ps where
+  02ce127's sign-off gave -5.1). Neither commit has had a clean-checkout
   run. Sign-off's worst setup path at the top starts at
   that tap: +3.7 ps at SS on the release, +15.9 ps on the scratch build.
 - **Top drop over both grids.** `make ir-flat` on the final top, with
