@@ -724,10 +724,13 @@ build of the top from its tree stage on the same partition gave -5.1 ps
 for those inputs, still 0.1 ps short, -2.8 to +0.2 ps at the other
 copies, and at least 19.4 ps of setup margin (``s_`` outputs of
 ``u_port2``). The taps are now balanced at SS and FF together (commit
-a630bc2), which has been judged at the tree stage and on its routed top
-only, where the SS tap spread grew to 15.0 ps
+a630bc2). A scratch build of that flow through the top's sign-off keeps
+every budget: ``u_port0``'s inputs arrive at -3.3 ps, the other copies
+at -2.8 to +0.3 ps, and setup keeps at least 20.0 ps (``s_`` outputs of
+``u_port1``), with the SS tap spread at 15.3 ps
 (``runs/release_1_1.rst``, H-tree after the release run). The table stays
-that of the release layouts.
+that of the release layouts until a clean-checkout run of that flow has
+ended.
 
 .. include:: budgets_table.rst
 

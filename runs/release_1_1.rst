@@ -815,6 +815,44 @@ margin 20.0 ps (``s_`` outputs of ``u_port1``), against 19.4 ps on
 02ce127's sign-off. The SS spread of 15.0 ps stays inside the 20 ps
 limit, so a630bc2 is the flow of the next release run.
 
+Sign-off of a630bc2 (scratch)
+-----------------------------
+
+The routed top of a630bc2 then ran its ECO and finish stages in the same
+scratch folder (4,511 s together; the ECO resized two cells for slew,
+inserted three buffers and took the one setup miss, -12.5 ps at an
+event-counter clock gate's enable, to +5.6 ps with one Vt swap; 0
+markers), beside the release run's partition. On those layouts:
+
+* ``signoff run`` at the top (``signoff`` 1.6d, ``-j 7``, without
+  ``--record``, 6,741 s on a shared machine): SIGNOFF OPEN with 27
+  checks passed and only its two ``tool:`` rows open, at the same
+  figures as the release (4.3576% and 3.9966%; 1,076 M4.W.3 markers).
+  Setup +5.9 ps at SS (worst path: the core reset synchronizer's second
+  stage to the enable of ``u_spine.g_port[2].u_event_counters``' clock
+  gate 13), hold +21.0 ps at SS and +10.4 ps at FF, 217.0 mW, cell area
+  2,888.5 um2;
+* ``make budgets``: **passes** (``BUDGETS PASS: 36 port groups over 4
+  copies``). ``u_port0``'s ``s_`` and ``n_`` inputs are at -3.3 ps
+  against -5.0 ps, the figure of the estimate above; the least hold
+  margin is 1.7 ps there and the least setup margin 20.0 ps (``s_``
+  outputs of ``u_port1``);
+* ``make flat-timing``: func SS +5.9 / +21.0 ps, TT +158.0 / +17.7, FF
+  +229.3 / +7.7; scan SS +5,144.9 / +21.0, TT +5,403.2 / +17.7, FF
+  +5,547.7 / +7.7 (setup / hold), every run FLAT PASS;
+* ``make clock-report``: tap spread 15.3 / 7.9 / 4.7 ps at SS / TT / FF,
+  skew 62.8 / 55.8 / 54.2 ps, insertion 507.9 / 373.4 / 299.1 ps, every
+  corner CLOCK PASS;
+* ``make area-report``: hold cells 2.99% (partition) and 1.57% (top, 622
+  cells), AREA PASS.
+
+The top's setup margin at SS fell from +15.9 ps on 02ce127 to +5.9 ps,
+on a path inside the spine. The two spine taps, 0.4 ps apart at SS on
+02ce127's routed top, are 6.2 ps apart on a630bc2's (table above), and
+this path runs from one to the other: sign-off's SS report launches it
+below ``htree_tap_spine0`` (169.6 ps at the tap's output, late) and
+captures it below ``htree_tap_spine1`` (151.5 ps, early).
+
 
 Not done
 ========

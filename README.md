@@ -161,11 +161,13 @@ reason. Release 1.1 is open:
   at SS and FF together; on its routed top (scratch, not signed off)
   `u_port0`'s tap comes 0.5 ps after the spine's larger tap at FF (3.6 ps
   at 02ce127), and the tap spread at SS grows from 8.2 to 15.0 ps, inside
-  its 20 ps limit. The flat budget sessions on that routed top, before
-  its ECO and with the ECO stage's extraction, keep every budget
-  (`u_port0`'s inputs at -3.3 ps; the same estimate read -5.5 ps where
-  02ce127's sign-off gave -5.1). Neither commit has had a clean-checkout
-  run. Sign-off's worst setup path at the top starts at
+  its 20 ps limit. Its scratch build through ECO and finish signs off
+  OPEN on the two `tool:` rows alone (setup +5.9 ps at SS, hold +10.4 ps
+  at FF) and **passes** `make budgets` (`u_port0`'s inputs at -3.3 ps,
+  least setup margin 20.0 ps), with every flat run, clock corner and
+  area figure passing (`runs/release_1_1.rst`, Sign-off of a630bc2).
+  That layout is not yet the release: a clean-checkout `make signoff`
+  of a commit with this flow has not ended. Sign-off's worst setup path at the top starts at
   that tap: +3.7 ps at SS on the release, +15.9 ps on the scratch build.
 - **Top drop over both grids.** `make ir-flat` on the final top, with
   both levels' sign-off power, passes: 1.10% (VDD) and 1.14% (VSS) at the
