@@ -854,6 +854,66 @@ below ``htree_tap_spine0`` (169.6 ps at the tap's output, late) and
 captures it below ``htree_tap_spine1`` (151.5 ps, early).
 
 
+Clean-checkout run of bec429f
+-----------------------------
+
+``make signoff`` was started at 14:15 UTC on 2026-12-26 in a clean
+checkout of commit bec429f (the flow of a630bc2) with an empty build
+folder. Up to the top's sign-off it gave:
+
+.. table:: Stage times of the run of bec429f (s)
+
+   ==================  ===============  ============
+   Stage               ``xdb_port``     ``xdb_bridge``
+   ==================  ===============  ============
+   synthesis           103              28
+   floorplan           11               11
+   power grid          69               63
+   placement           374              392
+   mirror              4                3
+   clock tree          245              1,397
+   mirror              4                --
+   routing             3,064            5,003
+   ECO                 2,907            5,358
+   finish              55               39
+   views (SS/TT/FF)    129 / 104 / 100  --
+   ==================  ===============  ============
+
+The scratch builds, the DRC draws and the hand-started scan simulations
+shared the machine, so these are the times of a shared machine.
+
+* The partition's databases are byte for byte those of the release run
+  of 33d9465 through its finish stage (``4_cts.odb`` f0210d659e91,
+  ``5_route.odb`` 1f7998886917, ``6_final.odb`` fac7bc16ea7c) and its
+  three timing views; only the GDS stream differs. Its sign-off (with
+  ``--record``) ended SIGNOFF PASS with 27 checks passed, setup +17.2 ps
+  at SS, hold +6.0 ps at FF, 53.60 mW, as in the release run. ``make
+  scan-shift-port``, started by hand: SCAN PASS, 4 chains.
+* The top's databases are byte for byte those of the scratch build of
+  a630bc2 above, from placement (``3_place.odb`` 700545f8f309, the
+  release run's) through the tree stage (15f07d53f8fa), routing
+  (70dd282f8373), ECO (9bfdeb11b918) and finish (``6_final.odb``
+  2677a01f46ca). Its sign-off, and so every figure of the scratch
+  sign-off, budgets, flat, clock and area runs above, is of the same
+  layout.
+
+The top's sign-off with ``--record`` and the own checks of ``make
+signoff`` were still running when this record was written; their
+verdict, the run's status, ``runs/signoff.csv``, ``make budgets`` and
+``make handoff`` of these layouts are not yet in this record.
+
+The top's DRC draws on the new layout
+-------------------------------------
+
+``signoff`` 1.6d ran ``--only drc --seed 2`` and ``--seed 3`` (``-j 3``
+each, own ``--out``) on the scratch build's finished top, which is the
+layout of the run above. The scratch sign-off's own draw gave 1,076
+M4.W.3 markers and ``--seed 2`` gave 1,144 (7,554 s), each on an SRAM
+of a partition copy (``runs/experiments/drc_on_macros.py``), the same
+counts as on 33d9465; no other rule fails. The ``--seed 3`` draw had not
+ended when this record was written.
+
+
 Not done
 ========
 

@@ -22,9 +22,13 @@ of the partition's cell area and from 4.70% to 1.63% of the top's. It is
 **not complete**: `make budgets` fails on the input hold minimum of
 `u_port0`, whose H-tree tap arrives late once routed (Open items).
 Since the release, two changes of the top's tree stage address that tap
-(commits 02ce127 and a630bc2); `make` now builds a top that differs from
-the release layouts, and neither change has had a clean-checkout run
-(`runs/release_1_1.rst`, H-tree after the release run).
+(commits 02ce127 and a630bc2), and `make` now builds a top that differs
+from the release layouts. A scratch build of a630bc2's top passes `make
+budgets` and signs off OPEN on the two `tool:` rows alone. A
+clean-checkout `make signoff` of commit bec429f (that flow) has given
+the same partition, SIGNOFF PASS, and a top byte for byte that of the
+scratch build; its top sign-off and own checks had not ended when this
+was written (`runs/release_1_1.rst`, H-tree after the release run).
 Release 1.0 is the layouts of commit 639e09b with the documents of commit
 5e33251 (`runs/release_1_0.rst`).
 
@@ -166,8 +170,8 @@ reason. Release 1.1 is open:
   at FF) and **passes** `make budgets` (`u_port0`'s inputs at -3.3 ps,
   least setup margin 20.0 ps), with every flat run, clock corner and
   area figure passing (`runs/release_1_1.rst`, Sign-off of a630bc2).
-  That layout is not yet the release: a clean-checkout `make signoff`
-  of a commit with this flow has not ended. Sign-off's worst setup path at the top starts at
+  That layout is not yet the release: the clean-checkout `make signoff`
+  of bec429f, whose top is byte for byte that layout, has not ended. Sign-off's worst setup path at the top starts at
   that tap: +3.7 ps at SS on the release, +15.9 ps on the scratch build.
 - **Top drop over both grids.** `make ir-flat` on the final top, with
   both levels' sign-off power, passes: 1.10% (VDD) and 1.14% (VSS) at the
