@@ -909,9 +909,13 @@ The top's DRC draws on the new layout
 each, own ``--out``) on the scratch build's finished top, which is the
 layout of the run above. The scratch sign-off's own draw gave 1,076
 M4.W.3 markers and ``--seed 2`` gave 1,144 (7,554 s), each on an SRAM
-of a partition copy (``runs/experiments/drc_on_macros.py``), the same
-counts as on 33d9465; no other rule fails. The ``--seed 3`` draw had not
-ended when this record was written.
+of a partition copy (``runs/experiments/drc_on_macros.py``), and
+``--seed 3`` gave 350 (8,053 s), all on SRAMs as well: the same counts as
+on 33d9465, and no other rule fails. The draws took the same windows as
+on 33d9465 (``runs/experiments/drc_windows.py``): 203 each, 106 shared
+by the run's and ``--seed 2``, 94 by the run's and ``--seed 3``, 91 by
+the two seeds, 394 of the top's 1,014 together. The mutant draws were
+not repeated, since the RTL and the bench are those of 33d9465's draws.
 
 
 Not done
