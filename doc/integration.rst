@@ -67,7 +67,7 @@ centre and from there over an H-tree on M6 and M7 to a tap at each
 partition's clock pin and at the spine's own taps. Each partition builds
 its own tree below its clock pin, and the spine's tree is balanced to the
 partitions' insertion delay. The figures of the release 1.1 layouts
-(commit 33d9465) are given in the table below (flat run of both levels,
+(commit bec429f) are given in the table below (flat run of both levels,
 ``func``).
 
 .. table:: Core clock inside the block
@@ -75,9 +75,9 @@ partitions' insertion delay. The figures of the release 1.1 layouts
    ==================================  ========  ========  ========  ========
    Figure                              Limit     SS        TT        FF
    ==================================  ========  ========  ========  ========
-   tap spread                          20 ps     12.7 ps   12.8 ps   13.8 ps
-   skew over all flip-flops            100 ps    69.8 ps   66.2 ps   64.7 ps
-   insertion, pin to any flip-flop     600 ps    514.3 ps  384.1 ps  311.2 ps
+   tap spread                          20 ps     15.3 ps   7.9 ps    4.7 ps
+   skew over all flip-flops            100 ps    62.8 ps   55.8 ps   54.2 ps
+   insertion, pin to any flip-flop     600 ps    507.9 ps  373.4 ps  299.1 ps
    ==================================  ========  ========  ========  ========
 
 The chip's clock tree ends at the block's ``clk`` pin and counts the
@@ -93,11 +93,14 @@ routes branches on M6 and M7, at double spacing, to each tap and sizes
 the taps or puts trim buffers ahead of them until their arrivals at SS
 and at FF lie within 8 ps of the latest tap at each corner, or as near as
 the cells allow. It then builds the spine's tree below the spine taps to
-the partitions' insertion. This balance uses global-route parasitics. On
-the routed release 1.1 layout, built before the double spacing and with
-a balance at SS only, ``u_port0``'s tap arrives 10 to 13.8 ps after the
-other taps at FF, which makes that copy's inputs miss their hold budget
-by 5.9 ps (Partition budgets in the specification); no path fails.
+the partitions' insertion. This balance uses global-route parasitics, and
+routed, the partition taps come a few picoseconds earlier against the
+spine taps at SS than it estimates, hence the wider spread at SS. On the
+first release 1.1 run (commit 33d9465), built before the double spacing
+and with a balance at SS only, ``u_port0``'s tap arrived 10 to 13.8 ps
+after the other taps at FF, and that copy's inputs missed their hold
+budget by 5.9 ps; on the release layouts every budget is kept (Partition
+budgets in the specification).
 Both levels must be rebuilt together if the partition's tree changes.
 
 Supplies and IR drop
@@ -132,7 +135,7 @@ out. ``make ir-flat`` places every cell and grid shape of the four
 partitions into the top, each cell at its sign-off power, so that the
 partitions' current crosses the top's M7 and M6 straps. On the final top
 of release 1.1, with both levels' sign-off power, it gave 1.10% (VDD) and
-1.14% (VSS) at the worst cell, within the 2%, 0.31% and 0.29% at the
+1.14% (VSS) at the worst cell, within the 2%, 0.25% and 0.24% at the
 top's own cells, and 0.92% on both rails at the partitions' M5 straps,
 over the top's 0.8%. The two levels together stay within the 2%, but the
 top's share is not met at the partitions' straps.
@@ -194,8 +197,9 @@ from the mean clock arrival at the block's registers.
 Inside the block each partition was built to the budgets that the flat run
 of the release 1.0 layouts left it (``make budgets``). They are given with
 the rebuilt figures in the design specification (Partition budgets). On
-the release 1.1 layouts two of them are not kept: the hold minimum of
-``u_port0``'s ``s_`` and ``n_`` inputs (-10.9 ps against -5 ps).
+the release 1.1 layouts every one is kept, the hold minimum of
+``u_port0``'s ``s_`` and ``n_`` inputs by the least margin (-3.3 ps
+against -5 ps).
 
 Scan
 ====
@@ -249,7 +253,7 @@ Hand-off views
 
 The hand-off carries the views of the bridge, ``xdb_bridge``, and of its
 port partition, ``xdb_port``. They are made from the release 1.1 layouts
-of flow commit 33d9465 (partition SIGNOFF PASS, bridge SIGNOFF OPEN on the
+of flow commit bec429f (partition SIGNOFF PASS, bridge SIGNOFF OPEN on the
 ``ir`` and ``drc`` tool rows, signoff 1.6d). ``make handoff`` writes them
 into ``build/handoff/`` without rebuilding any flow stage, and each file is
 named by its level.
@@ -264,25 +268,25 @@ the modes are ``func`` and ``scan``.
    File                         Level      Made by                          Made from
    ===========================  =========  ===============================  ==========================================
    ``xdb_port.gds``             partition  KLayout in                       ``build/xdb_port/6_final.gds``, signed-off
-                                           ``flow/finish_port.tcl``         layout of 33d9465
+                                           ``flow/finish_port.tcl``         layout of bec429f
    ``xdb_bridge.gds``           bridge     KLayout in                       ``build/xdb_bridge/6_final.gds``,
-                                           ``flow/finish_bridge.tcl``,      release layout of 33d9465
+                                           ``flow/finish_bridge.tcl``,      release layout of bec429f
                                            partitions merged
    ``xdb_port.lef``             partition  OpenROAD ``write_abstract_lef``  ``build/xdb_port/6_final.odb``, signed-off
-                                           in ``flow/abstract.tcl``         layout of 33d9465
+                                           in ``flow/abstract.tcl``         layout of bec429f
    ``xdb_bridge.lef``           bridge     OpenROAD ``write_abstract_lef``  ``build/xdb_bridge/6_final.odb``,
-                                           in ``scripts/handoff_lef.tcl``   release layout of 33d9465
+                                           in ``scripts/handoff_lef.tcl``   release layout of bec429f
    ``xdb_port_<role>.lib``      partition  OpenROAD ``write_timing_model``  ``build/xdb_port/6_final.odb`` with the
                                            in ``flow/abstract.tcl``         flow's own extraction, signed-off layout
-                                                                            of 33d9465
+                                                                            of bec429f
    ``xdb_bridge_<role>.lib``    bridge     OpenSTA ``write_timing_model``   final netlists and SPEF of both levels,
                                            in                               linked flat, from the sign-off run of
-                                           ``scripts/handoff_liberty.tcl``  33d9465
+                                           ``scripts/handoff_liberty.tcl``  bec429f
                                            with ``scripts/flat_load.tcl``
    ``<level>.v``                each       sign-off's export                ``build/signoff/<level>/layout/final.v``,
-                                           (``write_verilog``)              sign-off run of 33d9465
+                                           (``write_verilog``)              sign-off run of bec429f
    ``<level>_<corner>.spef``    each       sign-off's extraction            ``build/signoff/<level>/parasitics/``,
-                                           (``extract_parasitics``)         sign-off run of 33d9465
+                                           (``extract_parasitics``)         sign-off run of bec429f
    ``<level>.<mode>.sdc``       each       OpenSTA ``write_sdc`` in         ``constraints/<level>.<mode>.sdc`` read on
                                            ``scripts/handoff_sdc.tcl``      the level's final netlist and SPEF, the
                                                                             bridge with the partition's Liberty views
@@ -310,16 +314,18 @@ that driver added 57 ps to the clock tree path and the clock-to-output
 arcs of ``clk``, and 29 ps to those of ``pclk``.
 
 Clock-to-output at a 3 fF load, the load of both levels' constraints, is
-given in the table below for the worst output of each clock.
+given in the table below for the worst output of each clock, as ``make
+handoff`` reports it for the views of the release 1.1 layouts (commit
+bec429f).
 
 .. table:: Clock-to-output of the timing views
 
    ============  =====  =========  ============  =========  ==================
    Level         Clock  SS (ps)    TT (ps)       FF (ps)    Worst output (SS)
    ============  =====  =========  ============  =========  ==================
-   xdb_port      clk    566.2      413.8         334.1      ``s_eg_desc[0]``
-   xdb_bridge    clk    859.4      665.9         552.9      ``scan_out[12]``
-   xdb_bridge    pclk   278.4      197.8         153.0      ``apb_pready``
+   xdb_port      clk    590.1      428.7         339.4      ``scan_out[1]``
+   xdb_bridge    clk    918.9      704.0         577.2      ``scan_out[1]``
+   xdb_bridge    pclk   274.3      195.1         150.8      ``apb_pready``
    ============  =====  =========  ============  =========  ==================
 
 The bridge's abstract has 3,051 signal pins. VDD and VSS are pins of USE

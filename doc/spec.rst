@@ -705,32 +705,22 @@ minimum (``u_port1``, -3.7 ps against -5 ps) and 18.6 ps on setup (``s_``
 inputs of ``u_port0``, 481.4 ps outside against 500 ps).
 
 The table below gives the budgets rebuilt from the release 1.1 layouts
-(commit 33d9465), and two of them are **not kept**: the hold minimum of
-the ``s_`` and of the ``n_`` inputs of ``u_port0``, where the earliest
-arrival is -10.9 ps against -5 ps. Every other copy keeps it (-0.7 to
-+2.0 ps). The whole shift is in ``u_port0``'s clock: in the flat run at FF
-its H-tree tap arrives at 108.9 ps, against 95.1 to 98.7 ps at the other
-three partition taps, so every input of that copy sees its data 10 to 13
-ps earlier against its clock. The tree stage had balanced the taps to
-6.6 ps at SS with placement parasitics; the routed tap spread is 13.8 ps
-at FF. Every boundary cell keeps at least 20.1 ps of hold slack in the
-flat run at FF, so this is a miss of the budget and not of timing. Setup keeps at least
-22.0 ps (``s_`` outputs of ``u_port0``, 428.0 ps outside against 450 ps).
+(commit bec429f), and every one is kept. The least margins are 1.7 ps
+on the hold minimum of the ``s_`` and ``n_`` inputs of ``u_port0``
+(-3.3 ps against -5 ps; the other copies -2.8 to +0.3 ps) and 20.0 ps
+on setup (``s_`` outputs of ``u_port1``, 430.0 ps outside against
+450 ps).
 
-Routed, the west H-tree branch to ``u_port0``'s tap carried 17.2 fF of
-wire against 9.9 fF on the east branch of the same length. With double
-spacing on the H-tree's trunk and branches (commit 02ce127), a scratch
-build of the top from its tree stage on the same partition gave -5.1 ps
-for those inputs, still 0.1 ps short, -2.8 to +0.2 ps at the other
-copies, and at least 19.4 ps of setup margin (``s_`` outputs of
-``u_port2``). The taps are now balanced at SS and FF together (commit
-a630bc2). A scratch build of that flow through the top's sign-off keeps
-every budget: ``u_port0``'s inputs arrive at -3.3 ps, the other copies
-at -2.8 to +0.3 ps, and setup keeps at least 20.0 ps (``s_`` outputs of
-``u_port1``), with the SS tap spread at 15.3 ps
-(``runs/release_1_1.rst``, H-tree after the release run). The table stays
-that of the release layouts until a clean-checkout run of that flow has
-ended.
+The first release 1.1 run (commit 33d9465) did not keep the hold minimum
+of ``u_port0``'s inputs: they arrived at -10.9 ps, because that copy's
+H-tree tap came 10 to 13 ps after the other partition taps at FF once
+routed, while the tree stage had balanced the taps to 6.6 ps at SS with
+placement parasitics. Routed, the west H-tree branch to that tap carried
+17.2 fF of wire against 9.9 fF on the east branch of the same length.
+Double spacing on the H-tree's trunk and branches (commit 02ce127) took
+the miss to -5.1 ps in a scratch build, and balancing the taps at SS and
+FF together (commit a630bc2) to the figures of the table
+(``runs/release_1_1.rst``, H-tree after the release run).
 
 .. include:: budgets_table.rst
 

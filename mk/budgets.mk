@@ -4,7 +4,7 @@
 
 BUDGETS         := $(CHECKS)/budgets
 # The flow commit whose layouts build/signoff holds, named in the table
-BUDGET_LAYOUTS  ?= commit 33d9465
+BUDGET_LAYOUTS  ?= commit bec429f
 BUDGET_PORT_SDC ?= constraints/xdb_port.%MODE%.sdc
 BUDGET_TABLE    ?= doc/budgets_table.rst
 BUDGET_CASE     := tests/cases/budgets/xdb_port_short_events.sdc

@@ -9,49 +9,44 @@ the return traffic back. A spine (`xdb_spine`) between the partitions holds the
 APB3 slave, the table-write broadcast, the event counters and the first-error
 capture.
 
-Release 1.1 is the layouts of commit 33d9465 (`runs/release_1_1.rst`).
-Its clean-checkout run of `make signoff` ended with status 0, every own
-check passing, and SIGNOFF PASS for `xdb_port` (27 checks, `signoff`
-1.6d). The top, `xdb_bridge`, is **not signed off**:
-its run ends SIGNOFF OPEN, with every check passing but `ir` and `drc`,
-which stand as `tool:` rows in `signoff/pending`. Both are faults of the
-sign-off command's handling of a hard partition inside the top (see Open
-items), and an own check stands in for each. Release 1.1 stitches the scan
-chains along the clock tree, which took the hold cells from 9.33% to 2.99%
-of the partition's cell area and from 4.70% to 1.63% of the top's. It is
-**not complete**: `make budgets` fails on the input hold minimum of
-`u_port0`, whose H-tree tap arrives late once routed (Open items).
-Since the release, two changes of the top's tree stage address that tap
-(commits 02ce127 and a630bc2), and `make` now builds a top that differs
-from the release layouts. A scratch build of a630bc2's top passes `make
-budgets` and signs off OPEN on the two `tool:` rows alone. A
-clean-checkout `make signoff` of commit bec429f (that flow) has given
-the same partition, SIGNOFF PASS, and a top byte for byte that of the
-scratch build; its top sign-off and own checks had not ended when this
-was written (`runs/release_1_1.rst`, H-tree after the release run).
+Release 1.1 is the layouts of commit bec429f with the documents of the
+commit that records its run (`runs/release_1_1.rst`). Its clean-checkout run of `make
+signoff` ended with status 0, every own check passing, and SIGNOFF PASS
+for `xdb_port` (27 checks, `signoff` 1.6d). The top, `xdb_bridge`, is
+**not signed off**: its run ends SIGNOFF OPEN, with every check passing
+but `ir` and `drc`, which stand as `tool:` rows in `signoff/pending`.
+Both are faults of the sign-off command's handling of a hard partition
+inside the top (see Open items), and an own check stands in for each.
+Release 1.1 stitches the scan chains along the clock tree, which took the
+hold cells from 9.33% to 2.99% of the partition's cell area and from
+4.70% to 1.57% of the top's, and balances the top's H-tree taps at SS and
+FF together, so that `make budgets` keeps every partition budget. A first
+release run, of commit 33d9465, missed the input hold budget of
+`u_port0` by 5.9 ps behind a late H-tree tap; its layouts are not the
+release (`runs/release_1_1.rst`, H-tree after the release run).
 Release 1.0 is the layouts of commit 639e09b with the documents of commit
 5e33251 (`runs/release_1_0.rst`).
 
-<img src="runs/pictures/xdb_bridge_route_33d9465.png" width="300" alt="xdb_bridge routed">
+<img src="runs/pictures/xdb_bridge_route_bec429f.png" width="300" alt="xdb_bridge routed">
 
 Top level after detailed routing: four partition columns, mirrored in pairs
 about the spine, with the H-tree on M6 and M7 (release 1.1 run, commit
-33d9465). The partition's placed cells, SRAMs and pin edges are in
-`runs/pictures/xdb_port_final_33d9465.png` (the same run).
+bec429f). The partition's placed cells, SRAMs and pin edges are in
+`runs/pictures/xdb_port_final_bec429f.png` (the same run).
 
 ## Targets and results
 
 The table compares the statement of work's targets with the clean-checkout
 release 1.1 run (`runs/release_1_1.rst`, `signoff` 1.6d, layouts of commit
-33d9465).
+bec429f).
 Slack figures rest on the typical-only SRAM views with a 10% derate, so they
 are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +17.2 ps (flat run +18.0 ps) |
+| Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +17.2 ps (the flat run's worst path, +5.9 ps, lies in the spine) |
 | Hold at SS and FF, partition | >= 0 | sign-off +26.4 ps at SS, +6.0 ps at FF |
-| Setup and hold, top | >= 0 | sign-off setup +3.7 ps at SS; hold +17.5 ps at SS, +8.1 ps at FF |
+| Setup and hold, top | >= 0 | sign-off setup +5.9 ps at SS; hold +21.0 ps at SS, +10.4 ps at FF |
 | Setup and hold, flat over both levels | >= 0 | see the flat-run table below |
 | Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) |
 | Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) |
@@ -60,27 +55,27 @@ are estimates.
 | Partition outline | at most 20,035 um2 (goal) | die 82.08 x 244.08 um (20,034 um2), core 81.0 x 243.0 um, 3.00:1 |
 | Top outline | at most 96,882 um2 (goal) | die 386.658 x 250.56 um (96,881 um2), core 385.56 x 249.48 um |
 | Channels between partitions | <= 10 um | 8.05 to 8.14 um |
-| Tap spread at SS | <= 20 ps | 12.7 ps flat at SS, 13.8 ps at FF (`make clock-report`) |
-| Skew over all flops | <= 100 ps | 69.8 ps flat at SS |
-| Insertion, root to any flop | <= 600 ps | 514.3 ps flat at SS |
-| Hold buffers | < 10% of cell area | top 1.63%, partition 2.99% (`make area-report`); release 1.0 4.70% and 9.33% |
+| Tap spread at SS | <= 20 ps | 15.3 ps flat at SS, 4.7 ps at FF (`make clock-report`) |
+| Skew over all flops | <= 100 ps | 62.8 ps flat at SS |
+| Insertion, root to any flop | <= 600 ps | 507.9 ps flat at SS |
+| Hold buffers | < 10% of cell area | top 1.57%, partition 2.99% (`make area-report`); release 1.0 4.70% and 9.33% |
 | SLVT share | <= 35% of cells | top 0.02%, partition 0.04% (`make area-report`) |
-| Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.57% at sign-off; top's own cells 0.31% (VDD) and 0.29% (VSS) and every cell 1.14% at most by `make ir-flat` on the final top (sign-off's top figure is a `tool:` row); 0.92% on both rails at the partitions' M5 straps, over the top's 0.8% share |
+| Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.57% at sign-off; top's own cells 0.25% (VDD) and 0.24% (VSS) and every cell 1.14% at most by `make ir-flat` on the final top (sign-off's top figure is a `tool:` row); 0.92% on both rails at the partitions' M5 straps, over the top's 0.8% share |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches (top sign-off, every module) |
-| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 in control; top 30 of 30 and 19 of 20 (survivor: `xdb_tag_alloc.sv` line 189, `age[i] != 2'd3` stuck at 1); top draws 2 and 3: 26 and 28 of 30, 18 and 16 of 20 |
-| Partition port budgets | rebuilt budgets within those the partition was built to | **missed**: `make budgets` fails on the hold minimum of the `s_` and `n_` inputs of `u_port0`, -10.9 ps against -5 ps; least setup margin 22.0 ps (scratch build of 02ce127 from the top's tree stage: -5.1 ps, still a miss) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 in control; top 30 of 30 and 20 of 20 (the run of 33d9465 drew a control survivor: `xdb_tag_alloc.sv` line 189, `age[i] != 2'd3` stuck at 1); top draws 2 and 3: 26 and 28 of 30, 18 and 16 of 20 |
+| Partition port budgets | rebuilt budgets within those the partition was built to | kept (`make budgets`): least hold margin 1.7 ps (`s_` and `n_` inputs of `u_port0`, -3.3 ps against -5 ps), least setup margin 20.0 ps (`s_` outputs of `u_port1`); the first run, of 33d9465, missed by 5.9 ps |
 
 The flat runs (`make flat-timing`) read both levels' final netlists and
 sign-off's extracted parasitics of the release 1.1 run:
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | +18.0 ps | +17.5 ps |
-| func | TT | +137.8 ps | +16.4 ps |
-| func | FF | +211.1 ps | +7.7 ps |
-| scan | SS | +5,140.7 ps | +17.5 ps |
-| scan | TT | +5,400.6 ps | +16.4 ps |
-| scan | FF | +5,545.7 ps | +7.7 ps |
+| func | SS | +5.9 ps | +21.0 ps |
+| func | TT | +158.0 ps | +17.7 ps |
+| func | FF | +229.3 ps | +7.7 ps |
+| scan | SS | +5,144.9 ps | +21.0 ps |
+| scan | TT | +5,403.2 ps | +17.7 ps |
+| scan | FF | +5,547.7 ps | +7.7 ps |
 
 RTL freeze: the RTL is frozen at commit a6a2150. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -149,33 +144,16 @@ committed files.
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
 reason. Release 1.1 is open:
 
-- **Partition budgets.** `make budgets` fails on the release layouts: the
-  `s_` and `n_` inputs of `u_port0` arrive 10.9 ps before that copy's
-  clock reference at FF, against the -5 ps that the partition was built
-  to. Every other copy keeps it (-0.7 to +2.0 ps), and every boundary cell
-  keeps at least 20.1 ps of hold slack in the flat run, so no path fails.
-  The cause is `u_port0`'s H-tree tap: routed, the west branch to it
-  carried 17.2 fF of wire against 9.9 fF on the east branch of the same
-  length, and the tree stage balances the taps at SS only, while a
-  branch wire's delay changes little between corners. Commit 02ce127
-  gives the trunk and branches double spacing: a scratch build of the top
-  from its tree stage (on the release partition) took the west branch to
-  10.8 fF, the routed tap spread at FF from 13.8 to 5.9 ps, and the miss
-  to -5.1 ps against -5 ps, still a miss. Commit a630bc2 balances the taps
-  at SS and FF together; on its routed top (scratch, not signed off)
-  `u_port0`'s tap comes 0.5 ps after the spine's larger tap at FF (3.6 ps
-  at 02ce127), and the tap spread at SS grows from 8.2 to 15.0 ps, inside
-  its 20 ps limit. Its scratch build through ECO and finish signs off
-  OPEN on the two `tool:` rows alone (setup +5.9 ps at SS, hold +10.4 ps
-  at FF) and **passes** `make budgets` (`u_port0`'s inputs at -3.3 ps,
-  least setup margin 20.0 ps), with every flat run, clock corner and
-  area figure passing (`runs/release_1_1.rst`, Sign-off of a630bc2).
-  That layout is not yet the release: the clean-checkout `make signoff`
-  of bec429f, whose top is byte for byte that layout, has not ended. Sign-off's worst setup path at the top starts at
-  that tap: +3.7 ps at SS on the release, +15.9 ps on the scratch build.
+- **Setup margin at the top.** Balancing the H-tree taps at SS and FF
+  together, which keeps the budgets, spreads the taps to 15.3 ps at SS
+  (within the 20 ps limit). The two spine taps are 6.2 ps apart there,
+  and the top's worst setup path runs from one to the other: +5.9 ps at
+  SS, against +15.9 ps on a scratch build balanced at SS alone, which
+  missed the input hold budget of `u_port0` by 0.1 ps (`runs/release_1_1.rst`,
+  H-tree after the release run).
 - **Top drop over both grids.** `make ir-flat` on the final top, with
   both levels' sign-off power, passes: 1.10% (VDD) and 1.14% (VSS) at the
-  worst cell against 2%, and 0.31% and 0.29% at the top's own cells
+  worst cell against 2%, and 0.25% and 0.24% at the top's own cells
   against 0.8%. At the partitions' M5 straps it reads 0.92% on both
   rails, over the top's 0.8% share, which stands in `signoff/pending`.
 - **Partition power** fell only from 53.66 to 53.60 mW. The SRAMs' fixed
@@ -184,9 +162,10 @@ reason. Release 1.1 is open:
   holds every `pclk` register and no chain may mix clocks. The partitions'
   chains (3,137 and 3,138 flops) set the shift length, so the top's two
   add no cycles.
-- **Mutants.** The top's sign-off draw leaves one control survivor
-  (`xdb_tag_alloc.sv` line 189), and the extra draws with `--seed 2` and
-  `--seed 3` leave those listed in `runs/release_1_1.rst`. The bench is
+- **Mutants.** The top's sign-off draw leaves no survivor (the run of
+  33d9465 drew one in control, `xdb_tag_alloc.sv` line 189), and the
+  extra draws with `--seed 2` and `--seed 3` leave those listed in
+  `runs/release_1_1.rst`. The bench is
   held at the locked one, so none is answered by a new test yet.
 
 The `ir` and `drc` rows of the top are those of release 1.0, tried again
@@ -217,7 +196,7 @@ on the release 1.1 layout with the same figures:
   partition's 225 windows and 394 of the top's 1,014 together; the
   others were not checked by it. Every M4.W.3 marker of the top's draws
   lies on a partition SRAM.
-- Hold at the top is +17.5 ps at SS and +8.1 ps at FF in release 1.1
+- Hold at the top is +21.0 ps at SS and +10.4 ps at FF in release 1.1
   (release 1.0: +5.9 ps at SS). The ECO aims 6 ps, and the full reroute
   after the repair can take part of it back.
 - In release 1.0 the partition's setup margin at SS was +1.5 ps at
@@ -236,9 +215,11 @@ on the release 1.1 layout with the same figures:
   falsely. `make signoff` starts the top's run only after the partition's
   has ended.
 - Two clean builds of the release 1.0 partition are byte for byte the
-  same through its ECO stage (`runs/closure.rst`); release 1.1's partition
-  tree stage came out the same in two builds (`4_cts.odb` f0210d659e91). The finish stage and the top were
-  built once, so their repeatability was not checked.
+  same through its ECO stage (`runs/closure.rst`). Release 1.1's
+  partition came out byte for byte the same through its finish stage and
+  timing views in the runs of 33d9465 and bec429f (only the GDS stream
+  differs), and its top the same from placement through finish in the
+  release run and a scratch build of a630bc2 (`runs/release_1_1.rst`).
 - The top's bench catches survivor 105 (a stage valid bit without reset)
   only with a reset held for one clock edge in scan mode, which the
   specification allows there (Scan and test). A functional-mode reset
