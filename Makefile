@@ -15,9 +15,10 @@ YOSYS    := yosys
 PORT     := build/xdb_port
 BRIDGE   := build/xdb_bridge
 # The top's routing and its ECO, which routes every signal wire again,
-# run on eight threads, pinned
-BRIDGE_ROUTE_THREADS := 8
-BRIDGE_ECO_THREADS   := 8
+# run on pinned thread counts. The routing shares the machine with the
+# partition's sign-off in make signoff; the ECO runs alone.
+BRIDGE_ROUTE_THREADS := 10
+BRIDGE_ECO_THREADS   := 14
 
 .PHONY: all model signoff handoff ci ci-signoff-bridge ci-signoff-port ci-early-port ci-early-bridge ci-flow test-floorplan-check FORCE \
         synth-port floorplan-port pdn-port place-port cts-port route-port eco-port finish-port abstract-port \
@@ -88,8 +89,10 @@ eco-port:       $(PORT)/5_2_eco.odb
 finish-port:    $(PORT)/6_final.gds
 abstract-port:  $(PORT)/abstract.done
 
-# The partition's stages from the clock tree on run on six threads
-PORT_THREADS := 6
+# The partition's clock tree runs on six threads (CI runs it beside four
+# other jobs); its routing, ECO and finish, which run alone, on fourteen
+PORT_THREADS       := 6
+PORT_ROUTE_THREADS := 14
 
 # Views of the routed partition; PORT_VIEWS_FROM=3_place gives the early
 # abstract of the placed one
@@ -144,7 +147,7 @@ $(PORT)/stamps/route.sha: $(PORT)/4_cts.odb FORCE
 	  constraints/xdb_port.sdc constraints/xdb_port.func.sdc)
 
 $(PORT)/5_route.odb: $(PORT)/stamps/route.sha
-	$(call run,xdb_port,5_route,THREADS=$(PORT_THREADS) $(OPENROAD) flow/route_port.tcl)
+	$(call run,xdb_port,5_route,THREADS=$(PORT_ROUTE_THREADS) $(OPENROAD) flow/route_port.tcl)
 
 # Timing ECO on the routed database; a copy when nothing needs repair
 $(PORT)/stamps/eco.sha: $(PORT)/5_route.odb FORCE
@@ -152,14 +155,14 @@ $(PORT)/stamps/eco.sha: $(PORT)/5_route.odb FORCE
 	  constraints/xdb_port.sdc constraints/xdb_port.func.sdc)
 
 $(PORT)/5_2_eco.odb: $(PORT)/stamps/eco.sha
-	$(call run,xdb_port,5_2_eco,LEVEL=xdb_port THREADS=$(PORT_THREADS) $(OPENROAD) flow/eco.tcl)
+	$(call run,xdb_port,5_2_eco,LEVEL=xdb_port THREADS=$(PORT_ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
 
 $(PORT)/stamps/finish.sha: $(PORT)/5_2_eco.odb FORCE
 	$(call hash,$(PORT)/5_2_eco.odb flow/finish_port.tcl flow/gds_prefix.py)
 
 # The final database, DEF, netlist, GDS and picture come from one session
 $(PORT)/6_final.gds: $(PORT)/stamps/finish.sha
-	$(call run,xdb_port,6_finish,THREADS=$(PORT_THREADS) $(OPENROAD) flow/finish_port.tcl)
+	$(call run,xdb_port,6_finish,THREADS=$(PORT_ROUTE_THREADS) $(OPENROAD) flow/finish_port.tcl)
 
 $(PORT)/6_final.odb: $(PORT)/6_final.gds
 
@@ -291,7 +294,7 @@ define spare_trial
 endef
 
 spare-trial-port: $(PORT)/6_final.gds
-	$(call spare_trial,xdb_port,$(PORT_THREADS))
+	$(call spare_trial,xdb_port,$(PORT_ROUTE_THREADS))
 
 spare-trial-bridge: $(BRIDGE)/6_final.gds
 	$(call spare_trial,xdb_bridge,$(BRIDGE_ECO_THREADS))
@@ -361,15 +364,43 @@ test-floorplan-check: $(PORT)/4_cts.odb
 # The own checks read the final netlists and parasitics that sign-off
 # writes. Each part runs even when an earlier one failed; the target
 # fails if any part failed.
+#
+# A level's sign-off is a stage like the others: it runs again when the
+# content of a file that it reads changes (every tracked file outside
+# runs/, and the level's layouts), and a run that ended with status 0 on
+# the same content stands. build/signoff/LEVEL.key holds that content's
+# hash, written only after a run with status 0.
+# $(call signoff_level,LEVEL,JOBS,BUILD FILES)
+define signoff_level
+	key=$$( { git ls-files -z -- . ':!:runs' | xargs -0 sha256sum && sha256sum $(3); } | sha256sum | cut -d' ' -f1 ) \
+	  && git rev-parse --git-dir > /dev/null 2>&1 || key=none; \
+	if [ "$$key" != none ] && [ -f build/signoff/$(1).key ] && [ "$$(cat build/signoff/$(1).key)" = "$$key" ] \
+	   && [ "$$(cat build/signoff/$(1).status 2>/dev/null)" = 0 ] && [ -f build/signoff/$(1)/report.json ]; then \
+	  echo "$(1): inputs unchanged since the sign-off run logged in build/signoff/$(1).log, which ended with status 0; not run again"; \
+	else \
+	  rm -f build/signoff/$(1).key; \
+	  signoff run signoff/$(1).toml -j $(2) --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	  echo $$? > build/signoff/$(1).status; \
+	  if [ "$$(cat build/signoff/$(1).status)" = 0 ] && [ "$$key" != none ]; then echo $$key > build/signoff/$(1).key; fi; \
+	fi
+endef
+
+SIGNOFF_PORT_FILES   := $(PORT)/1_synth.v $(PORT)/6_final.odb $(PORT)/6_final.gds
+SIGNOFF_BRIDGE_FILES := $(BRIDGE)/1_synth.v $(BRIDGE)/6_final.odb $(BRIDGE)/6_final.gds \
+                        $(PORT)/6_final.gds $(PORT)/views/xdb_port.lef \
+                        $(foreach role,slow typical fast,$(PORT)/views/xdb_port_$(role).lib) \
+                        build/signoff/xdb_port/report.json
+
 signoff: finish-port abstract-port pictures-port
 	@mkdir -p build/signoff
 	@status=0; \
-	( signoff run signoff/xdb_port.toml -j 8 --record --out build/signoff/xdb_port > build/signoff/xdb_port.log 2>&1; \
-	  echo $$? > build/signoff/xdb_port.status ) & \
+	( $(call signoff_level,xdb_port,8,$(SIGNOFF_PORT_FILES)) ) & \
 	$(MAKE) finish-bridge pictures-bridge || status=1; \
 	wait; cat build/signoff/xdb_port.log; \
 	[ "$$(cat build/signoff/xdb_port.status)" = 0 ] || status=1; \
-	signoff run signoff/xdb_bridge.toml -j 8 --record --out build/signoff/xdb_bridge || status=1; \
+	$(call signoff_level,xdb_bridge,8,$(SIGNOFF_BRIDGE_FILES)); \
+	cat build/signoff/xdb_bridge.log; \
+	[ "$$(cat build/signoff/xdb_bridge.status)" = 0 ] || status=1; \
 	$(MAKE) -k -j 4 xstate scan-shift flat-timing clock-report area-report spare-check ir-flat drc-nested || status=1; \
 	exit $$status
 
