@@ -98,11 +98,71 @@ proc electrical_summary {report title} {
 }
 set electrical [electrical_summary $report "Routed"]
 
+# Sign-off loads one corner a session, and at_mean_arrival then picks the
+# register nearest that corner's mean arrival as the port delays'
+# reference. This session loads SS and FF, and the pick is the register
+# nearest both means, so its port paths are timed against another
+# register. On the top of the 1.2 release run the two picks of clk had
+# the same mean arrival at SS within 0.2 ps, but late arrivals 5.5 ps
+# apart (479.6 and 474.1 ps), and an output path that this stage read at
+# +5.1 ps failed sign-off by 0.4 ps. Setup takes the late arrival and
+# hold the early one, so the distance between the two picks' late
+# arrivals at SS and their early arrivals at FF, the largest over the
+# clocks, is added to the aims below.
+proc reference_arrival {pin clock corner side} {
+  set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side]
+  if {![dict exists $times [list $clock $corner rise]]} {
+    error "the register clock pin [sta::get_full_name $pin] has no $side arrival of $clock at $corner"
+  }
+  return [dict get $times [list $clock $corner rise]]
+}
+proc pick_distance {corner side} {
+  set distance 0.0
+  foreach key [array names ::clock_arrival::chosen] {
+    set chosen $::clock_arrival::chosen($key)
+    lassign [::clock_arrival::measure [lindex [split $key ,] 0]] name pins means
+    if {![dict exists $means $corner]} {
+      error "no mean arrival of $name at $corner"
+    }
+    # The register that sign-off's session, with this corner alone, picks
+    set ranked {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $corner]} continue
+      set time [dict get $rising $name $corner]
+      lappend ranked [list [expr {abs($time - [dict get $means $corner])}] [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+      error "no register of $name has an arrival at $corner"
+    }
+    set single [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    set here  [reference_arrival $chosen $name $corner $side]
+    set there [reference_arrival $single $name $corner $side]
+    set ps [expr {abs($here - $there) * 1e12}]
+    set handle [open $::report a]
+    puts $handle [format "  %-4s %s %s: this session's reference %s %.1f ps, sign-off's %s %.1f ps, %.1f ps apart" \
+      $name $corner $side [sta::get_full_name $chosen] [expr {$here * 1e12}] \
+      [sta::get_full_name $single] [expr {$there * 1e12}] $ps]
+    close $handle
+    set distance [expr {max($distance, $ps)}]
+  }
+  return $distance
+}
+set handle [open $report a]
+puts $handle "\nReference registers of the port delays"
+close $handle
+set setup_distance [pick_distance SS max]
+set hold_distance  [pick_distance FF min]
+
 # The ECO aims 3 ps past zero, since sign-off's extraction is not this one.
 # The top aims hold 6 ps past zero, because the full reroute after its
-# repair took 1.4 ps of a 3 ps aim back at SS.
-set target      3.0
-set hold_target [dict get {xdb_port 3.0 xdb_bridge 6.0} $level]
+# repair took 1.4 ps of a 3 ps aim back at SS. Both aims grow by the
+# distance between the reference registers above.
+set target      [expr {3.0 + $setup_distance}]
+set hold_target [expr {[dict get {xdb_port 3.0 xdb_bridge 6.0} $level] + $hold_distance}]
+set handle [open $report a]
+puts $handle [format "Aims: setup %.1f ps, hold %.1f ps" $target $hold_target]
+close $handle
 set worst_setup [tcl::mathfunc::min $ss_setup $ff_setup]
 set worst_hold  [tcl::mathfunc::min $ss_hold $ff_hold]
 # Extraction drops the router's patches from the database, so the
