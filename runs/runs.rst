@@ -48,4 +48,6 @@ had no sign-off run.
    2026-12-27  xdb_port    a6a2150     bd6847c       spares, sign-off  -6.2     -6.2     +4.9 (FF)   0         0      9,263 um2   ``spare_cells.rst``
    2026-12-27  xdb_port    a6a2150     054c490       ECO again         +11.8    0        +10.2 (FF)  0         0      9,263 um2   ``spare_cells.rst``
    2026-12-27  xdb_bridge  a6a2150     99beb39       M6 x2, routed     +60.5    0        +9.5 (FF)   0         n/a    3,029 um2   ``spare_cells.rst``
+   2026-12-27  xdb_port    a6a2150     ba82095       1.2, first run    +11.8    0        +5.6 (FF)   0         0      9,263 um2   ``release_1_2.rst``
+   2026-12-27  xdb_bridge  a6a2150     ba82095       1.2, first run    -0.4     -0.4     +6.5 (SS)   0         1,114  3,010 um2   ``release_1_2.rst``
    ==========  ==========  ==========  ============  ================  =======  =======  ==========  ========  =====  ==========  =============================

@@ -1,0 +1,315 @@
+===========
+Release 1.2
+===========
+
+Release 1.2 adds spare-cell clusters to both levels for metal-only changes
+(specification, Spare cells), a second set of M6 straps to the top grid
+(specification, Power), and reads the ECO stage's constraints after its
+first extraction. The RTL is that of commit a6a2150, as in release 1.1.
+The bench answers the surviving mutants of release 1.1's extra draws
+(``runs/mutant_survivors.rst``). The changes were judged on scratch builds
+first (``runs/spare_cells.rst``).
+
+First release run
+=================
+
+``make signoff`` was started at 04:44 UTC on 2026-12-27 in a clean
+checkout of commit ba82095 with an empty build folder, on this machine,
+with no other flow build on it. Commit ba82095 is the flow of 8c9bf58 with
+two changes to the Makefile only: the stages that run alone take more
+threads (the partition's routing, ECO and finish 14 instead of 6, the
+top's ECO 14 instead of 8, the top's routing beside the partition's
+sign-off 10 instead of 8), and a level's sign-off run is a stage, run
+again only when a tracked file outside ``runs/`` or one of the layouts
+it reads changes.
+
+The thread counts change no result: the partition's routed database
+(``5_route.odb`` 7ded7470a93e) and its ECO database (``5_2_eco.odb``
+2ef54387f409) are byte for byte those of the scratch builds of
+``runs/spare_cells.rst``, which ran those stages on six threads, and so
+are its placement (``3_place.odb`` a16672a47f0c), tree (``4_cts.odb``
+d0c6d2a63c72) and final database (``6_final.odb`` 2ad7cd6f86b2).
+
+While it ran, ``make scan-shift-port`` was started by hand in the same
+checkout as soon as sign-off had written the partition's netlist, so that
+the own checks find its verdict kept for the same inputs, and ``make
+spare-trial-port`` ran beside the top's routing on four threads.
+
+.. table:: Stage times of the release run (s)
+
+   ==================  ===============  ================
+   Stage               ``xdb_port``     ``xdb_bridge``
+   ==================  ===============  ================
+   synthesis           86               28
+   floorplan           16               12
+   power grid          69               71
+   placement           316              414
+   mirror              2                2
+   clock tree          217              1,508
+   mirror              3                --
+   routing             1,983            4,862
+   ECO                 1,787            82 (no repair)
+   finish              35               38
+   views (SS/TT/FF)    101 / 84 / 107   --
+   sign-off            5,374            6,987
+   ==================  ===============  ================
+
+Partition
+=========
+
+The partition's sign-off (``signoff`` 1.6d, ``-j 8``, with ``--record``)
+ran beside the top's tree and routing stages and ended::
+
+   SIGNOFF PASS xdb_port: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+.. table:: Partition, release 1.1 against release 1.2
+
+   ==========================  ==============  ==============
+   Figure                      Release 1.1     Release 1.2
+   ==========================  ==============  ==============
+   setup at SS                 +17.2 ps        +11.8 ps
+   hold at SS / FF             +26.4 / +6.0    +22.5 / +5.6
+   power                       53.60 mW        53.56 mW
+   internal power              31.31 mW        31.30 mW
+   switching power             4.55 mW         4.53 mW
+   leakage power               0.732 mW        0.734 mW
+   clock power                 6.42 mW         6.38 mW
+   static drop                 0.57%           0.61%
+   standard cell area          9,074.4 um2     9,262.9 um2
+   wire length                 416,176 um      419,585 um
+   ==========================  ==============  ==============
+
+The worst setup path at SS is ``u_ig_front.u_tag_alloc.pending[1]`` to
+``ig_notice_tag[6]`` (+11.8 ps), the ECO stage's own figure; the least
+hold is +5.6 ps at FF. The power is within 0.1% of release 1.1's.
+The spares add 181.1 um2 of cells (1.95% of the final cell area).
+
+The partition's metal-only trial (``make spare-trial-port``, four threads,
+beside the top's routing) on the release partition split ``net12662``
+(driver ``hold12669/Y``, one load) through ``spare_054_invx1_0`` and
+``spare_054_invx1_1``, as on the scratch partition. Its stage took
+1,960 s and its detailed routing ended with 0 markers; the trial
+configuration then passed every check it runs::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       5 of 5 items passed (placement, base_layers, pins, outline, logic: 0 changes)
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed (45 windows)
+   cells added 0, removed 0, resized 0, moved 0; nets rerouted 5
+
+Top
+===
+
+The top's tree stage placed 836 hold buffers (60.9 um2, 2.03% of its
+3,007.1 um2 of cells at that stage). Its routing stage, with the second
+set of M6 straps, ended with 0 markers after 4,862 s. Global routing
+estimated the taps at 7.6 ps of spread at SS, and after the routing
+stage's repair setup was +10.0 ps at SS and hold +7.9 ps at FF (global
+route estimates). The ECO stage then read the routed top at::
+
+   Routed
+     SS  setup WNS      5.1 ps  TNS        0.0 ps   hold WNS      6.5 ps
+     FF  setup WNS    180.6 ps  TNS        0.0 ps   hold WNS      9.0 ps
+
+which met its aims of 3 ps (setup) and 6 ps (hold), so it copied the
+routed database without a repair.
+
+Sign-off of the top failed ``slack`` on one output path::
+
+   FAIL  slack        35 of 36 items passed
+         fail output_setup/func/SS: -0.000394 ns (at least 0),
+         u_port3/scan_out[0] to scan_out[12]; 1 of 1492 endpoints miss
+
+   u_port3/clk                    165.5 ps   (htree_tap_port3)
+   u_port3/scan_out[0]            794.6 ps   (partition view, 629.0 ps)
+   place1854, wire6119, wire1204, output4971 (four buffers to the port)
+   scan_out[12]                  1044.5 ps   data arrival
+   reference register u_spine.u_read_mux.port_data[76]/CLK
+                                 1474.1 ps - 30.0 uncertainty - 400.0 output delay
+                                 1044.1 ps   data required
+   slack                           -0.4 ps
+
+Cause
+-----
+
+The output delay counts from the register that ``at_mean_arrival``
+picks when the constraints are read: the register whose clock arrival
+is nearest the mean of all registers' arrivals. Sign-off reads one
+corner in each session, so at SS it picks the register nearest the SS
+mean. The ECO stage loads SS and FF together and picks the register
+nearest both means. ``runs/experiments/reference_picks.tcl`` read the
+top's ECO database and extraction both ways:
+
+.. table:: Reference register of ``clk`` (late / early arrival at SS, ps)
+
+   ================  ================================================  ===============  ===================
+   Corners loaded    Register                                          Arrival at SS    ``scan_out[12]``
+   ================  ================================================  ===============  ===================
+   SS (sign-off)     ``u_spine.u_read_mux.port_data[76]``              474.1 / 414.0    -0.39 ps
+   SS and FF (ECO)   ``u_spine.counts[935]``                           479.6 / 408.8    +5.08 ps
+   ================  ================================================  ===============  ===================
+
+The two registers' mean arrivals differ by 0.2 ps, but the late arrival,
+which sets the required time of an output's setup check, by 5.5 ps, and
+the session with SS alone gives sign-off's slack (-0.39 ps against
+-0.394 ps). The path itself is that of release 1.1's worst top path
+(``u_port0`` to ``scan_out[1]``, +3.7 ps in its first release run): a
+partition's chain output carried across the die to the scan ports at
+the spine's south end.
+
+Fix (commit 604ef45)
+--------------------
+
+The ECO stage now computes, for each clock, the register that sign-off
+picks at SS and at FF with that corner alone (the same ranking as
+``at_mean_arrival``, on the session's own arrivals), and adds the
+distance between the late arrivals of the two picks at SS to its setup
+aim and between their early arrivals at FF to its hold aim, the largest
+over the clocks. On the routed top of the first run it reports::
+
+   clk  SS max: this session's reference u_spine.counts[935] 479.6 ps,
+        sign-off's u_spine.u_read_mux.port_data[76] 474.1 ps, 5.5 ps apart
+   pclk SS max: u_spine.u_apb_slave.data1[29] against data0[3], 0.0 ps apart
+   clk  FF min: u_spine.counts[935] 231.3 ps against counts[1226] 231.6 ps, 0.3 ps apart
+   Aims: setup 8.5 ps, hold 6.3 ps
+
+and its sign-off pick at SS is the register that sign-off chose. With
+these aims the stage repaired the top: seven buffers on eleven nets for
+slew within its 15 ps margin, and one Vt swap on the ``scan_out[12]``
+path, after which its own view read that path at +13.0 ps (+7.5 ps
+against sign-off's reference). The scratch run was stopped in its
+detailed routing to free the machine for the second release run, so
+the repaired top has no routed figure from it. On the routed partition
+the picks are 0.7 ps apart at SS and 0.1 ps at FF (aims 3.7 and
+3.1 ps).
+
+Other figures of the first run's top
+------------------------------------
+
+The top's sign-off (``-j 8``, with ``--record``, 6,987 s on a shared
+machine) ended::
+
+   SIGNOFF FAIL xdb_bridge (not signed off): 25 passed; failed: slack;
+   open: ir, drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Apart from ``slack`` it fails only on its two ``tool:`` rows, tried again
+on this layout. The ``ir`` rows stay open with lower figures, since the
+second set of M6 straps carries each partition's single-node load
+(release 1.1: 4.3576% and 3.9966%), and ``drc`` draws the same windows'
+M4.W.3 markers as before, 1,114 of them against 1,076::
+
+   OPEN  ir   fail drop/VDD: 2.9254 % (at most 0.8), 20.5 mV at u_port0 (43.344, 125.304)
+              fail drop/VSS: 2.9426 % (at most 0.8), 20.6 mV at u_port0 (43.152, 125.304)
+   OPEN  drc  fail rule/M4.W.3: 1114 of 'M4 vertical width may not be an even
+              integer multiple of its minimum width' (203 of 1,014 windows)
+
+.. table:: Top, release 1.1 against the first run of release 1.2
+
+   ==========================  ==============  ==============
+   Figure                      Release 1.1     1.2, first run
+   ==========================  ==============  ==============
+   setup at SS                 +5.9 ps         -0.4 ps
+   hold (least, SS)            +21.0 ps        +6.5 ps
+   hold at FF                  +10.4 ps        +9.6 ps
+   power                       217.0 mW        216.9 mW
+   standard cell area          2,888.5 um2     3,010.1 um2
+   wire length                 230,721 um      232,920 um
+   M4.W.3 markers (tool row)   1,076           1,114
+   ==========================  ==============  ==============
+
+The top's least hold slack at SS fell from +21.0 to +6.5 ps, on a path
+inside the spine (``u_spine.error_words[145]`` to ``u_spine.counts[520]``,
+func and scan alike), and lies just above the ECO's 6 ps hold aim; the
+least at FF is +9.6 ps (``u_spine.counts[2015]`` to ``counts[1930]``).
+Why that path lost its margin against release 1.1 was not examined.
+
+Its mutant draw left one survivor in control, the one the first release
+run of release 1.1 drew (``rtl/xdb_tag_alloc.sv`` line 189, ``age[i] !=
+2'd3`` stuck at 1, in ``u_port2``), and passed its limits. On these
+layouts, in the same checkout and from the sign-off's netlists and
+parasitics:
+
+* ``make scan-shift-port`` and ``make scan-shift-bridge``: SCAN PASS, 4
+  and 18 chains shifted 128 bits each after their lengths;
+* ``make budgets BUDGET_LAYOUTS="commit ba82095"``: ``BUDGETS PASS: 36
+  port groups over 4 copies``. ``u_port0``'s ``s_`` and ``n_`` inputs are
+  at -1.2 ps against -5.0 ps (release 1.1: -3.3 ps), ``u_port1``'s at
+  -2.5 ps, the least hold margin;
+* ``make signoff``'s own checks, which run after the top's sign-off even
+  when it failed:
+
+  ::
+
+     XSTATE PASS: 689 checks, no control output unknown after reset
+     AREA PASS: xdb_port hold 2.97%, SLVT 0.03%
+     AREA PASS: xdb_bridge hold 2.02%, SLVT 0.00%
+     NESTED PASS: 1114 M4.W.3 markers, all inside the 20 SRAM footprints of the xdb_port instances
+     SPARE PASS: xdb_port 115 clusters, 1.95% of cell area, reach 11.7 um
+     SPARE PASS: xdb_bridge 68 clusters, 3.56% of cell area, reach 18.4 um
+     CLOCK PASS SS: tap spread 15.1 ps, skew 71.8 ps, insertion 514.9 ps
+     CLOCK PASS TT: tap spread 7.9 ps, skew 65.7 ps, insertion 381.3 ps
+     CLOCK PASS FF: tap spread 4.5 ps, skew 62.1 ps, insertion 306.5 ps
+     FLAT PASS func SS: setup 4.2 ps, hold 6.5 ps, propagated clocks
+     FLAT PASS func TT: setup 125.0 ps, hold 10.8 ps, propagated clocks
+     FLAT PASS func FF: setup 195.5 ps, hold 9.0 ps, propagated clocks
+     FLATIR PASS (every cell 0.71% VDD, 0.74% VSS; top's cells 0.26%, 0.23%;
+                 partitions' M5 straps 0.42% on both, within the 0.8% share)
+     FLAT PASS scan SS: setup 5225.9 ps, hold 6.5 ps, propagated clocks
+
+  The flat ``scan`` sessions at TT and FF had not ended when the run was
+  stopped at landing.
+
+  The second set of M6 straps takes the top grid's share of the drop at
+  the partitions' M5 straps from 0.92% (release 1.1) to 0.42% on both
+  rails, the figure that the swap into release 1.1's top estimated.
+
+The top's hold cells take 2.02% of its cell area, over the release's aim
+of 2.0% (release 1.1: 1.57%); ``make area-report`` passes, since its
+limit is the specification's 10%. The tree stage had already placed 836
+hold buffers (2.03% at that stage), against 769 (1.85%) on the scratch
+top that read release 1.1's partition views. Which paths took the extra
+buffers was not examined.
+
+The top's metal-only trial (``make spare-trial-bridge``, four threads)
+ran on the first run's final top. It split ``_12426_`` (driver
+``_29533_/Y``, one load) through ``spare_011_invx1_0`` and
+``spare_011_invx1_1``. Its detailed routing assigned tracks to every
+net's guides (122,769 vertical wires) and its first pass took 47 minutes
+and left 286 markers, 69 on M1 and 211 on M2 (spacing), as on the scratch
+top (281), where the partition's trial left 2. Its second pass had
+reached 30% of the die after 23 minutes with 281 markers left when the
+trial was stopped, to give its cores to the second release run, so the
+top's trial has no verdict.
+
+Second release run
+==================
+
+``make signoff`` was started at 08:48 UTC on 2026-12-27 in a clean
+checkout of commit 604ef45 with an empty build folder, beside the end of
+the first run's top sign-off and the top's trial. Its partition was
+placed, treed and routed byte for byte as in the first run (``5_route.odb``
+7ded7470a93e; stages 111, 16, 75, 492, 6, 266, 3 and 3,223 s on a
+shared machine). The ECO stage read the pick distances on the routed
+partition (0.7 ps at SS, 0.1 ps at FF; aims 3.7 and 3.1 ps) and repaired
+seven cells, as the first run did at aims of 3.0 ps, and was in its
+detailed routing when the run was stopped, so that no database was left
+half written.
+
+Not done
+========
+
+* No release run of 1.2 has ended with status 0 yet. The first, of
+  ba82095, failed the top's ``slack`` by 0.4 ps; the second, of 604ef45,
+  was stopped in the partition's ECO stage.
+* The top's ECO with the new aims has not been routed or signed off; its
+  own view reads the repaired path at +13.0 ps, which is +7.5 ps against
+  sign-off's reference only if routing keeps the estimate.
+* The top's metal-only trial has no verdict on any layout.
+* The own checks ran on the first run's layouts only, whose top failed
+  sign-off; ``make handoff`` has not run for release 1.2. The ``ir-flat``
+  row stays in ``signoff/pending`` until ``make ir-flat`` passes on the
+  released top.
+* The top's hold cells (2.02%) are over the release's aim of 2.0%, for a
+  cause not yet found.

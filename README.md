@@ -27,13 +27,17 @@ release (`runs/release_1_1.rst`, H-tree after the release run).
 Release 1.0 is the layouts of commit 639e09b with the documents of commit
 5e33251 (`runs/release_1_0.rst`).
 
-Release 1.2 is in progress and has no release run yet. Its flow adds
-spare-cell clusters to both levels (specification, Spare cells), a second
-set of M6 straps to the top grid (specification, Power), and reads the
-ECO stage's constraints after its extraction. Scratch builds of both
-levels on release 1.1's floorplans judged these changes
-(`runs/spare_cells.rst`); the figures below are still those of release
-1.1.
+Release 1.2 is in progress and not yet released. Its flow adds spare-cell
+clusters to both levels (specification, Spare cells), a second set of M6
+straps to the top grid (specification, Power), and reads the ECO stage's
+constraints after its extraction. Its first clean-checkout release run, of
+commit ba82095, ended SIGNOFF PASS for `xdb_port` (setup +11.8 ps at SS,
+53.56 mW) but failed the top's `slack` by 0.4 ps on one output path
+(`scan_out[12]`), which the ECO stage had read at +5.1 ps against another
+reference register than sign-off's; commit 604ef45 makes the ECO stage
+allow for that distance (`runs/release_1_2.rst`). A second release run,
+of 604ef45, was stopped in its partition ECO stage at this commit. The figures
+below are still those of release 1.1.
 
 <img src="runs/pictures/xdb_bridge_route_bec429f.png" width="300" alt="xdb_bridge routed">
 
@@ -153,29 +157,41 @@ committed files.
 ## Open items
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
-reason. Release 1.2 is open until its clean-checkout run:
+reason. Release 1.2 is open until a clean-checkout run ends with status 0
+(`runs/release_1_2.rst`):
 
-- **No release run.** The spares, the second M6 set and the ECO's
-  constraint order were built only in scratch folders. The scratch
-  partition's first sign-off failed `slack` at SS by 6.2 ps on one
-  `n_eg_hdr` input path, because the ECO stage read the constraints
-  before extraction; with them read after it, the repeated ECO and
-  sign-off give +11.8 ps (`runs/spare_cells.rst`). The scratch top was
-  built on release 1.1's partition views and stopped before its ECO.
-- **Metal-only trial.** `make spare-trial` passed `frozen`, `equiv`,
-  `routing`, `drc` and `lvs` on a scratch final partition. On the top the
-  incremental detailed route swept the whole die and left 281 markers
-  after its first pass, and it had no verdict by this landing.
-- **Top drop share.** The second M6 set gives 0.42% at the partitions'
-  M5 straps when swapped into release 1.1's final top. `make ir-flat` has
-  not run on a rebuilt top, so the `ir-flat` row stays in
-  `signoff/pending`.
-- **Routed H-tree with the new grid.** On the scratch top the routed taps
-  spread 13.7 ps at SS and 2.3 ps at FF (ECO stage's extraction), but
-  `u_port0`'s tap came 1.6 ps before the larger spine tap at FF, where
-  release 1.1 had it 0.5 ps after; its input hold budget, kept by 1.7 ps
-  in release 1.1, is therefore at risk until `make budgets` runs on the
-  release layouts.
+- **Top setup at sign-off.** The first release run, of ba82095, failed
+  the top's `slack` by 0.4 ps at SS on `u_port3`'s chain output to
+  `scan_out[12]`. The ECO stage had read it at +5.1 ps, because with SS
+  and FF loaded `at_mean_arrival` picked a reference register whose late
+  arrival is 5.5 ps after that of sign-off's one-corner pick, and so it
+  made no repair. Commit 604ef45 adds that distance to the ECO's aims
+  (8.5 ps at the top); on the same routed top the stage then repairs the
+  path to +13.0 ps in its own view, but the repaired top has not been
+  routed and signed off yet. The second release run, of 604ef45, was
+  stopped in its partition ECO stage at this commit.
+- **Metal-only trial.** `make spare-trial-port` passed `frozen`, `equiv`,
+  `routing`, `drc` and `lvs` on the release partition (5 nets rerouted, no
+  cell touched). On the top the trial's detailed routing sweeps the whole
+  die: on the first run's final top it left 286 markers (M1 and M2
+  spacing) after its first pass, 47 minutes on four threads, as on the
+  scratch top (281), and it had no verdict at this commit.
+- **Top drop share.** On the first run's top `make ir-flat` gives 0.42%
+  on both rails at the partitions' M5 straps (release 1.1: 0.92%), within
+  the 0.8% share, and 0.71% / 0.74% at the worst cell. The `ir-flat` row
+  stays in `signoff/pending` until the released top is measured. The
+  second M6 set also brought sign-off's single-node figure from 4.36% to
+  2.93% (VDD) and from 4.00% to 2.94% (VSS); these stay `tool:` rows.
+- **Top hold cells.** On the first run's top they take 2.02% of the cell
+  area (`make area-report`), over the release's aim of 2.0% and against
+  1.57% in release 1.1; the tree stage placed 836 hold buffers, against
+  769 on the scratch top built on release 1.1's partition views. The
+  cause is not yet known.
+- **Budgets.** On the first run's layouts `make budgets` keeps every
+  budget (`BUDGETS PASS: 36 port groups over 4 copies`): `u_port0`'s
+  inputs are at -1.2 ps against -5 ps (release 1.1: -3.3 ps), and the
+  least hold margin is 2.5 ps (`u_port1`'s `s_` and `n_` inputs). The
+  repaired top's budgets are not measured yet.
 
 Release 1.1 is open:
 
