@@ -293,16 +293,20 @@ placed, treed and routed byte for byte as in the first run (``5_route.odb``
 7ded7470a93e; stages 111, 16, 75, 492, 6, 266, 3 and 3,223 s on a
 shared machine). The ECO stage read the pick distances on the routed
 partition (0.7 ps at SS, 0.1 ps at FF; aims 3.7 and 3.1 ps) and repaired
-seven cells, as the first run did at aims of 3.0 ps, and was in its
-detailed routing when the run was stopped, so that no database was left
-half written.
+the same seven cells as the first run did at aims of 3.0 ps: its
+``5_2_eco.odb`` (2ef54387f409) and the finish stage's ``6_final.odb``
+(2ad7cd6f86b2) are byte for byte the first run's, whose partition sign-off
+passed. The run was stopped at landing in the partition's first timing
+view, by a signal to make, which removes the target of the stage it
+stops.
 
 Not done
 ========
 
 * No release run of 1.2 has ended with status 0 yet. The first, of
   ba82095, failed the top's ``slack`` by 0.4 ps; the second, of 604ef45,
-  was stopped in the partition's ECO stage.
+  was stopped after the partition's finish stage, whose final database
+  is byte for byte the first run's.
 * The top's ECO with the new aims has not been routed or signed off; its
   own view reads the repaired path at +13.0 ps, which is +7.5 ps against
   sign-off's reference only if routing keeps the estimate.

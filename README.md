@@ -36,7 +36,8 @@ commit ba82095, ended SIGNOFF PASS for `xdb_port` (setup +11.8 ps at SS,
 (`scan_out[12]`), which the ECO stage had read at +5.1 ps against another
 reference register than sign-off's; commit 604ef45 makes the ECO stage
 allow for that distance (`runs/release_1_2.rst`). A second release run,
-of 604ef45, was stopped in its partition ECO stage at this commit. The figures
+of 604ef45, was stopped after its partition's finish stage at this
+commit. The figures
 below are still those of release 1.1.
 
 <img src="runs/pictures/xdb_bridge_route_bec429f.png" width="300" alt="xdb_bridge routed">
@@ -169,7 +170,8 @@ reason. Release 1.2 is open until a clean-checkout run ends with status 0
   (8.5 ps at the top); on the same routed top the stage then repairs the
   path to +13.0 ps in its own view, but the repaired top has not been
   routed and signed off yet. The second release run, of 604ef45, was
-  stopped in its partition ECO stage at this commit.
+  stopped after its partition's finish stage (the same final partition as
+  the first run) at this commit.
 - **Metal-only trial.** `make spare-trial-port` passed `frozen`, `equiv`,
   `routing`, `drc` and `lvs` on the release partition (5 nets rerouted, no
   cell touched). On the top the trial's detailed routing sweeps the whole
