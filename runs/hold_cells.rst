@@ -85,3 +85,36 @@ folder beside it to compare with. Setup slack +13.4 ps at SS, hold slack
 +7.9 ps at FF, clock skew 34.7 ps, IR drop 0.58% (4.05 mV), power 53.5 mW,
 mutants 30 of 30 and 20 of 20 in control logic, 0 drc markers. The top has
 not been built on this partition.
+
+Hold cells of the top
+=====================
+
+The first release 1.2 run (commit ba82095) gave the top 836 hold buffers,
+all BUFx2, 60.9 um2 and 2.03% of its cell area at the tree stage and
+2.02% at the end, over release 1.2's aim of 2.0%. The top's tree and
+routing stages bar the HB cells (``*xp*``), which the partition's stages
+have used since commit 1845562.
+
+``runs/experiments/hold_cells_bridge.tcl`` on that run's tree-stage
+database of the top (``4_cts.odb``): the 836 hold buffers removed, hold
+repaired again at the tree stage's 10 ps margin in the tree stage's
+session (SS and FF, the partition's views of each corner, clock wires
+estimated on M5, placement parasitics), two threads, once as the flow
+stood and once with the HB cells freed::
+
+   RESULT FREE_HB=0 hold 814 cells 59.3 um2 of 2999.3 (1.98%); last cell before SI 13, D 69, other 732
+   RESULT FREE_HB=1 hold 434 cells 44.3 um2 of 2984.2 (1.48%); last cell before SI 12, D 36, other 386
+
+Both repairs reached the whole margin (worst hold slack +10.0 ps from
+-71.7 ps at 344 endpoints with the buffers removed; the tree stage read
+-71.9 ps at 371 before its repair). Without the HB cells the repair came
+within 22 cells of the tree stage's own; with them it took 47% fewer
+cells and 25% less area. Most cells feed another hold cell: chains of a
+few cells ahead of a D pin, fewer ahead of a scan input. A first try of
+the script left out the tree stage's clock-wire estimate on M5 and read
+-105.9 ps at 550 endpoints and 3,658 buffers; its figures are not used.
+
+The commit that adds this section frees the HB cells in the top's tree
+and routing stages (``flow/cts_bridge.tcl``, ``flow/route_bridge.tcl``).
+No top has been built with them yet; the ECO stage still bars them at
+both levels.
