@@ -30,11 +30,6 @@ foreach corner {SS FF} role {slow fast} {
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *DC_ASAP7* *_R
 }
-# The HB delay cells serve hold repair, as in the partition: on the top's
-# tree-stage database, hold repaired again at this stage's 10 ps margin
-# took 434 HB4xp67 cells and 44.3 um2 (1.48% of cell area) against 814
-# BUFx2 and 59.3 um2 (1.98%) (runs/experiments/hold_cells_bridge.tcl)
-unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
 # ---------------------------------------------------------------
 # Constraints

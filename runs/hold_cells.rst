@@ -93,28 +93,45 @@ The first release 1.2 run (commit ba82095) gave the top 836 hold buffers,
 all BUFx2, 60.9 um2 and 2.03% of its cell area at the tree stage and
 2.02% at the end, over release 1.2's aim of 2.0%. The top's tree and
 routing stages bar the HB cells (``*xp*``), which the partition's stages
-have used since commit 1845562.
+have used since commit 1845562. The second release run, of 604ef45,
+places and trees the top from the same inputs (its ``3_place.odb`` is
+byte for byte the first run's), so it gives the same share.
 
-``runs/experiments/hold_cells_bridge.tcl`` on that run's tree-stage
+Repair again on the tree-stage database
+---------------------------------------
+
+``runs/experiments/hold_cells_bridge.tcl`` on the first run's tree-stage
 database of the top (``4_cts.odb``): the 836 hold buffers removed, hold
 repaired again at the tree stage's 10 ps margin in the tree stage's
 session (SS and FF, the partition's views of each corner, clock wires
 estimated on M5, placement parasitics), two threads, once as the flow
-stood and once with the HB cells freed::
+stands, once with every HB cell freed and once with HB1xp67 and HB2xp67
+alone::
 
-   RESULT FREE_HB=0 hold 814 cells 59.3 um2 of 2999.3 (1.98%); last cell before SI 13, D 69, other 732
-   RESULT FREE_HB=1 hold 434 cells 44.3 um2 of 2984.2 (1.48%); last cell before SI 12, D 36, other 386
+   RESULT FREE_HB=0 hold 814 cells 59.3 um2 of 2999.3 (1.98%); last cell before SI 13, D 69, other 732; setup at SS 5.3 ps
+   RESULT FREE_HB=1 hold 434 cells 44.3 um2 of 2984.2 (1.48%); last cell before SI 12, D 36, other 386; setup at SS 5.3 ps
+   RESULT FREE_HB=12 hold 552 cells 40.2 um2 of 2980.2 (1.35%); last cell before SI 12, D 36, other 504; setup at SS 5.3 ps
 
-Both repairs reached the whole margin (worst hold slack +10.0 ps from
+Each repair reached the whole margin (worst hold slack +10.0 ps from
 -71.7 ps at 344 endpoints with the buffers removed; the tree stage read
--71.9 ps at 371 before its repair). Without the HB cells the repair came
-within 22 cells of the tree stage's own; with them it took 47% fewer
-cells and 25% less area. Most cells feed another hold cell: chains of a
-few cells ahead of a D pin, fewer ahead of a scan input. A first try of
-the script left out the tree stage's clock-wire estimate on M5 and read
--105.9 ps at 550 endpoints and 3,658 buffers; its figures are not used.
+-71.9 ps at 371 before its repair) and left setup at SS where it was
+(+5.3 ps). Without the HB cells the repair came within 22 cells of the
+tree stage's own. Most cells feed another hold cell: chains of a few
+cells ahead of a D pin, fewer ahead of a scan input. A first try of the
+script left out the tree stage's clock-wire estimate on M5 and read
+-105.9 ps at 550 endpoints; its figures are not used.
 
-The commit that adds this section frees the HB cells in the top's tree
-and routing stages (``flow/cts_bridge.tcl``, ``flow/route_bridge.tcl``).
-No top has been built with them yet; the ECO stage still bars them at
-both levels.
+The tree stage with every HB cell freed
+---------------------------------------
+
+The tree stage itself (``flow/cts_bridge.tcl`` with ``unset_dont_use`` of
+``HB*_ASAP7_75t_L``, four threads, on the first run's ``3_place.odb`` and
+partition views) placed 441 hold cells, 45.0 um2 and 1.50% of the cell
+area, but its report read setup at SS at -22.0 ps (TNS -43.6 ps) after
+the repair, against +3.5 ps with BUFx2. The worst path,
+``u_spine.u_read_mux.event_select[11]`` to ``port_data[7]``, carries
+three HB4xp67 cells of 93 to 106 ps each at SS, which the hold repair put
+between the read mux's gates. The repair on the repaired database above
+did not do this, so its guard on setup depends on the order in which it
+meets the endpoints. The change was taken back in the flow; it is not in
+any release run.

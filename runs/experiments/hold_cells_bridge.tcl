@@ -36,9 +36,12 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # The clock wires as the tree stage estimates them (flow/htree_bridge.tcl)
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-if {$::env(FREE_HB)} {
+# FREE_HB=1 frees every HB cell, FREE_HB=12 only HB1xp67 and HB2xp67,
+# whose delay at SS is the smaller
+if {$::env(FREE_HB) eq "1"} {
   unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-  puts "freed [llength [get_lib_cells HB*_ASAP7_75t_L]] HB cells"
+} elseif {$::env(FREE_HB) eq "12"} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
 }
 estimate_parasitics -placement
 
@@ -57,8 +60,13 @@ puts "removing [llength $names] hold buffers"
 remove_buffers {*}$names
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 report_worst_slack -min -digits 1
+# Setup after the hold repair: the repair guards setup with the delays
+# that it reckons, and a slow delay cell on a long path can break it
+set setup_after [sta::time_sta_ui [sta::worst_slack_scene SS max]]
+puts [format "setup after the hold repair at SS: %.1f ps" $setup_after]
 
 # Hold cells against the area of the standard cells (no tap or fill)
 set count 0
@@ -86,8 +94,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   incr ends($kind)
 }
-puts [format "RESULT FREE_HB=%s hold %d cells %.1f um2 of %.1f (%.2f%%); last cell before SI %d, D %d, other %d" \
-  $::env(FREE_HB) $count $hold_area $cell_area [expr {100 * $hold_area / $cell_area}] $ends(SI) $ends(D) $ends(other)]
+puts [format "RESULT FREE_HB=%s hold %d cells %.1f um2 of %.1f (%.2f%%); last cell before SI %d, D %d, other %d; setup at SS %.1f ps" \
+  $::env(FREE_HB) $count $hold_area $cell_area [expr {100 * $hold_area / $cell_area}] $ends(SI) $ends(D) $ends(other) $setup_after]
 foreach name [lsort [array names masters]] {
   puts "  $name $masters($name)"
 }
