@@ -30,6 +30,12 @@ foreach corner {SS FF} role {slow fast} {
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *DC_ASAP7* *_R
 }
+# Hold repair takes the two smaller HB delay cells. On the tree stage
+# they took the top's hold cells from 836 BUFx2 (60.9 um2, 2.03% of cell
+# area) to 560 (40.8 um2, 1.37%) with setup unchanged; with HB4xp67 free
+# as well, three of them on one read-mux path left setup at SS at -22 ps
+# (runs/hold_cells.rst, Hold cells of the top)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
 
 # ---------------------------------------------------------------
 # Constraints

@@ -135,3 +135,24 @@ between the read mux's gates. The repair on the repaired database above
 did not do this, so its guard on setup depends on the order in which it
 meets the endpoints. The change was taken back in the flow; it is not in
 any release run.
+
+The tree stage with HB1xp67 and HB2xp67 freed
+---------------------------------------------
+
+The same stage with only the two smaller HB cells freed (four threads,
+the same ``3_place.odb`` and partition views), read from its report::
+
+   After the clock trees, before repair
+     SS  setup WNS     -2.5 ps  TNS       -2.5 ps   hold WNS    -71.9 ps  TNS      -78.3 ps
+     FF  setup WNS    170.2 ps  TNS        0.0 ps   hold WNS    -63.1 ps  TNS    -2067.5 ps
+
+   After repair
+     SS  setup WNS      3.5 ps  TNS        0.0 ps   hold WNS     19.4 ps  TNS        0.0 ps
+     FF  setup WNS    172.4 ps  TNS        0.0 ps   hold WNS     10.0 ps  TNS        0.0 ps
+   hold buffers 560, 40.8 um2 of 2987.0 um2 cells (1.37%)
+
+Setup and hold after the repair are those of the stage with BUFx2 (+3.5
+ps at SS, +10.0 ps at FF), with a third fewer hold cells and two thirds
+of their area. The top's tree and routing stages take these two cells
+from the commit that adds this section. This top was not routed; the
+routed and signed-off share comes only from a release run of that commit.
