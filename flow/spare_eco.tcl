@@ -158,10 +158,56 @@ foreach changed [list $net {*}$ties] {
 }
 global_route -end_incremental
 
-detailed_route \
-  -output_drc      $trial/spare_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose         1
+# Detailed routing can stop with DRT-1231, a pin without an access
+# point, on a net that the change did not touch: on the top it stopped
+# so after 31 minutes on u_spine.error_words[33]'s scan-enable pin. That
+# net's wires go too and routing starts again, at most four times. The
+# nets are listed with the touched ones.
+proc drt_pin {block name} {
+  foreach candidate [list $name [string map {"\\" ""} $name]] {
+    set iterm [$block findITerm $candidate]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set reopened {}
+for {set attempt 1} {1} {incr attempt} {
+  set log $trial/detailed_route_$attempt.log
+  set failed [catch {
+    tee -file $log {
+      detailed_route \
+        -output_drc      $trial/spare_eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose         1
+    }
+  } message]
+  if {!$failed} {
+    break
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 4} {
+    error "detailed routing stopped on attempt $attempt: $message"
+  }
+  foreach {- name} $pins {
+    set iterm [drt_pin $block $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names $name, which the database does not hold"
+    }
+    set net [$iterm getNet]
+    puts "spare ECO: attempt $attempt stopped at $name without an access point; [$net getName] is routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend reopened $net
+    lappend touched $net
+  }
+}
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
   error "detailed routing left $markers markers"
@@ -173,6 +219,10 @@ puts $report "net $net_name, driver [[$driver getInst] getName]/[[$driver getMTe
 puts $report "inverters [$first getName] -> ${net_name}_spare_mid -> [$second getName] -> ${net_name}_spare_out"
 foreach changed $touched {
   puts $report "routed [$changed getName]: [expr {[$changed getWire] ne "NULL" ? "wired" : "no wire"}]"
+}
+puts $report "detailed routing attempts $attempt; nets routed again after DRT-1231: [llength $reopened]"
+foreach net $reopened {
+  puts $report "  [$net getName]"
 }
 close $report
 write_db $trial/5_trial.odb
