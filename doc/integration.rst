@@ -66,18 +66,18 @@ Inside the block ``clk`` runs from its pin to a root buffer at the die
 centre and from there over an H-tree on M6 and M7 to a tap at each
 partition's clock pin and at the spine's own taps. Each partition builds
 its own tree below its clock pin, and the spine's tree is balanced to the
-partitions' insertion delay. The figures of the release 1.1 layouts
-(commit bec429f) are given in the table below (flat run of both levels,
-``func``).
+partitions' insertion delay. The figures of the release 1.2 layouts
+(commit 604ef45) are given in the table below (``make clock-report``,
+flat run of both levels, ``func``).
 
 .. table:: Core clock inside the block
 
    ==================================  ========  ========  ========  ========
    Figure                              Limit     SS        TT        FF
    ==================================  ========  ========  ========  ========
-   tap spread                          20 ps     15.3 ps   7.9 ps    4.7 ps
-   skew over all flip-flops            100 ps    62.8 ps   55.8 ps   54.2 ps
-   insertion, pin to any flip-flop     600 ps    507.9 ps  373.4 ps  299.1 ps
+   tap spread                          20 ps     15.7 ps   8.2 ps    4.7 ps
+   skew over all flip-flops            100 ps    72.3 ps   66.0 ps   62.3 ps
+   insertion, pin to any flip-flop     600 ps    515.0 ps  381.3 ps  306.6 ps
    ==================================  ========  ========  ========  ========
 
 The chip's clock tree ends at the block's ``clk`` pin and counts the
@@ -111,8 +111,8 @@ VDD (0.7 V) and VSS enter on the top grid's M7 straps, 36 of each at a
 chip's grid must land on every strap. Of the 2% static drop allowed on each
 rail inside the block, 1.2% is given to the partition and 0.8% to the top.
 The table below gives the drops of the release 1.0 layouts with ideal
-supplies on the M7 straps; on release 1.1 sign-off gives the partition
-0.57% again. The drops of the two levels add, to 1.14% on VDD and
+supplies on the M7 straps; on release 1.2 sign-off gives the partition
+0.61%. The drops of the two levels add, to 1.14% on VDD and
 0.82% on VSS. The rest of the 2% is the share that the block leaves
 unused, and the chip may count its own grid against it only if the
 chip's budget is held to the same 2%.
@@ -127,18 +127,18 @@ chip's budget is held to the same 2%.
    VSS              0.53%        0.29%        the same
    ===============  ===========  ===========  ==============================
 
-The block draws 217.0 mW at 1.0 GHz on the sign-off workload, four
-partitions of 53.6 mW each included (release 1.1).
+The block draws 216.9 mW at 1.0 GHz on the sign-off workload, four
+partitions of 53.6 mW each included (release 1.2; release 1.1: 217.0 mW).
 
 ``make ir-top`` loads each partition at one node and leaves those nodes
 out. ``make ir-flat`` places every cell and grid shape of the four
 partitions into the top, each cell at its sign-off power, so that the
 partitions' current crosses the top's M7 and M6 straps. On the final top
-of release 1.1, with both levels' sign-off power, it gave 1.10% (VDD) and
-1.14% (VSS) at the worst cell, within the 2%, 0.25% and 0.24% at the
-top's own cells, and 0.92% on both rails at the partitions' M5 straps,
-over the top's 0.8%. The two levels together stay within the 2%, but the
-top's share is not met at the partitions' straps.
+of release 1.2, with both levels' sign-off power, it gave 0.71% (VDD) and
+0.74% (VSS) at the worst cell, within the 2%, 0.26% and 0.23% at the
+top's own cells, and 0.42% on both rails at the partitions' M5 straps,
+within the top's 0.8% (release 1.1: 1.10%, 1.14% and 0.92%, over the
+0.8%, before the top grid's second set of M6 straps).
 
 Resets
 ======
@@ -197,9 +197,9 @@ from the mean clock arrival at the block's registers.
 Inside the block each partition was built to the budgets that the flat run
 of the release 1.0 layouts left it (``make budgets``). They are given with
 the rebuilt figures in the design specification (Partition budgets). On
-the release 1.1 layouts every one is kept, the hold minimum of
-``u_port0``'s ``s_`` and ``n_`` inputs by the least margin (-3.3 ps
-against -5 ps).
+the release 1.2 layouts every one is kept, the hold minimum of
+``u_port1``'s ``s_`` and ``n_`` inputs by the least margin (-2.7 ps
+against -5 ps; release 1.1: ``u_port0``'s, -3.3 ps).
 
 Scan
 ====
@@ -252,8 +252,8 @@ Hand-off views
 ==============
 
 The hand-off carries the views of the bridge, ``xdb_bridge``, and of its
-port partition, ``xdb_port``. They are made from the release 1.1 layouts
-of flow commit bec429f (partition SIGNOFF PASS, bridge SIGNOFF OPEN on the
+port partition, ``xdb_port``. They are made from the release 1.2 layouts
+of flow commit 604ef45 (partition SIGNOFF PASS, bridge SIGNOFF OPEN on the
 ``ir`` and ``drc`` tool rows, signoff 1.6d). ``make handoff`` writes them
 into ``build/handoff/`` without rebuilding any flow stage, and each file is
 named by its level.
@@ -268,25 +268,25 @@ the modes are ``func`` and ``scan``.
    File                         Level      Made by                          Made from
    ===========================  =========  ===============================  ==========================================
    ``xdb_port.gds``             partition  KLayout in                       ``build/xdb_port/6_final.gds``, signed-off
-                                           ``flow/finish_port.tcl``         layout of bec429f
+                                           ``flow/finish_port.tcl``         layout of 604ef45
    ``xdb_bridge.gds``           bridge     KLayout in                       ``build/xdb_bridge/6_final.gds``,
-                                           ``flow/finish_bridge.tcl``,      release layout of bec429f
+                                           ``flow/finish_bridge.tcl``,      release layout of 604ef45
                                            partitions merged
    ``xdb_port.lef``             partition  OpenROAD ``write_abstract_lef``  ``build/xdb_port/6_final.odb``, signed-off
-                                           in ``flow/abstract.tcl``         layout of bec429f
+                                           in ``flow/abstract.tcl``         layout of 604ef45
    ``xdb_bridge.lef``           bridge     OpenROAD ``write_abstract_lef``  ``build/xdb_bridge/6_final.odb``,
-                                           in ``scripts/handoff_lef.tcl``   release layout of bec429f
+                                           in ``scripts/handoff_lef.tcl``   release layout of 604ef45
    ``xdb_port_<role>.lib``      partition  OpenROAD ``write_timing_model``  ``build/xdb_port/6_final.odb`` with the
                                            in ``flow/abstract.tcl``         flow's own extraction, signed-off layout
-                                                                            of bec429f
+                                                                            of 604ef45
    ``xdb_bridge_<role>.lib``    bridge     OpenSTA ``write_timing_model``   final netlists and SPEF of both levels,
                                            in                               linked flat, from the sign-off run of
-                                           ``scripts/handoff_liberty.tcl``  bec429f
+                                           ``scripts/handoff_liberty.tcl``  604ef45
                                            with ``scripts/flat_load.tcl``
    ``<level>.v``                each       sign-off's export                ``build/signoff/<level>/layout/final.v``,
-                                           (``write_verilog``)              sign-off run of bec429f
+                                           (``write_verilog``)              sign-off run of 604ef45
    ``<level>_<corner>.spef``    each       sign-off's extraction            ``build/signoff/<level>/parasitics/``,
-                                           (``extract_parasitics``)         sign-off run of bec429f
+                                           (``extract_parasitics``)         sign-off run of 604ef45
    ``<level>.<mode>.sdc``       each       OpenSTA ``write_sdc`` in         ``constraints/<level>.<mode>.sdc`` read on
                                            ``scripts/handoff_sdc.tcl``      the level's final netlist and SPEF, the
                                                                             bridge with the partition's Liberty views
@@ -315,17 +315,17 @@ arcs of ``clk``, and 29 ps to those of ``pclk``.
 
 Clock-to-output at a 3 fF load, the load of both levels' constraints, is
 given in the table below for the worst output of each clock, as ``make
-handoff`` reports it for the views of the release 1.1 layouts (commit
-bec429f).
+handoff`` reports it for the views of the release 1.2 layouts (commit
+604ef45).
 
 .. table:: Clock-to-output of the timing views
 
    ============  =====  =========  ============  =========  ==================
    Level         Clock  SS (ps)    TT (ps)       FF (ps)    Worst output (SS)
    ============  =====  =========  ============  =========  ==================
-   xdb_port      clk    590.1      428.7         339.4      ``scan_out[1]``
-   xdb_bridge    clk    918.9      704.0         577.2      ``scan_out[1]``
-   xdb_bridge    pclk   274.3      195.1         150.8      ``apb_pready``
+   xdb_port      clk    608.4      445.8         356.3      ``scan_out[0]``
+   xdb_bridge    clk    940.1      729.3         606.3      ``scan_out[12]``
+   xdb_bridge    pclk   272.4      192.9         148.6      ``apb_pready``
    ============  =====  =========  ============  =========  ==================
 
 The bridge's abstract has 3,051 signal pins. VDD and VSS are pins of USE
@@ -354,35 +354,53 @@ must read a Liberty in those units first.
 Sign-off loads one corner at a time and picks the reference register at
 each, so at one corner the view's register can sit further from the mean
 arrival than sign-off's pick. The table below gives that offset on the
-release 1.1 layouts (layouts of commit bec429f), measured with
-``runs/experiments/handoff_offset.tcl``, one session for each level, mode
-and corner with only that corner's Liberty loaded. The ``func`` and
-``scan`` views name the same registers and give the same figures. A
-negative offset means the view's register is reached earlier than
-sign-off's, so input hold and output setup lose that much budget at that
-corner, and input setup and output hold gain it.
+release 1.2 layouts (layouts of commit 604ef45, views of its ``make
+handoff``), measured with ``runs/experiments/handoff_offset.tcl``, one
+session for each level and corner with only that corner's Liberty
+loaded, on the ``func`` views. On the release 1.1 layouts the ``func``
+and ``scan`` views named the same registers and gave the same figures;
+on release 1.2 the two views name the same registers again (``make
+handoff``'s report), and only ``func`` was measured. A negative offset
+means the view's register is reached earlier than sign-off's, so input
+hold and output setup lose that much budget at that corner, and input
+setup and output hold gain it.
 
-.. table:: Reference register of the views against sign-off's pick (ps)
+.. table:: Reference register of the views against sign-off's pick, release 1.2 (ps)
 
    ==============  =====  ======  ==========  ================  ======  ========
    Level           Clock  Corner  Registers   Sign-off's pick   View's  Offset
    ==============  =====  ======  ==========  ================  ======  ========
-   ``xdb_port``    clk    SS      12,551      324.03            324.04  +0.01
-   ``xdb_port``    clk    TT      12,551      238.71            238.69  -0.02
-   ``xdb_port``    clk    FF      12,551      189.83            189.65  -0.18
-   ``xdb_bridge``  clk    SS      2,952       435.74            435.36  -0.38
-   ``xdb_bridge``  clk    TT      2,952       312.69            312.39  -0.30
-   ``xdb_bridge``  clk    FF      2,952       243.92            243.71  -0.21
-   ``xdb_bridge``  pclk   SS      197         94.98             95.11   +0.13
-   ``xdb_bridge``  pclk   TT      197         69.35             69.37   +0.02
-   ``xdb_bridge``  pclk   FF      197         55.28             55.16   -0.12
+   ``xdb_port``    clk    SS      12,551      323.09            323.15  +0.05
+   ``xdb_port``    clk    TT      12,551      238.19            238.23  +0.04
+   ``xdb_port``    clk    FF      12,551      189.52            189.43  -0.09
+   ``xdb_bridge``  clk    SS      2,952       444.41            444.09  -0.32
+   ``xdb_bridge``  clk    TT      2,952       319.59            319.42  -0.17
+   ``xdb_bridge``  clk    FF      2,952       249.96            249.54  -0.43
+   ``xdb_bridge``  pclk   SS      197         95.78             95.80   +0.02
+   ``xdb_bridge``  pclk   TT      197         69.83             69.83   +0.00
+   ``xdb_bridge``  pclk   FF      197         55.48             55.42   -0.06
    ==============  =====  ======  ==========  ================  ======  ========
 
 The arrivals are the mean of the early and late latency of the rising edge
 at the register's clock pin with the 5% derate, which is what the pick
-ranks. Sign-off's pick equals the one recorded in each of its timing
-sessions. The largest offset, 0.38 ps on the bridge's ``clk`` at SS, is
-small against every port margin, so one view serves every corner.
+ranks. On release 1.1 sign-off's pick equalled the one recorded in each
+of its timing sessions; on release 1.2 the recorded picks were not
+compared. The largest offset, 0.43 ps on the bridge's ``clk`` at FF
+(release 1.1: 0.38 ps at SS), is small against the least port margin
+that ``make budgets`` finds (2.3 ps of hold on ``u_port1``'s inputs), so
+one view serves every corner as far as mean arrivals go. The views name ``u_eg_front.g_class[0].u_queue.g_entry[0].entry[54]``
+in the partition and ``u_spine.counts[934]`` and ``apb_prdata[23]`` in
+the bridge.
+
+The offsets compare mean arrivals, which is what the pick ranks. An
+output's setup check counts from the reference register's late arrival
+and an input's hold check from its early arrival, and two registers with
+nearly the same mean can lie further apart there: on the top of release
+1.2's first run, sign-off's SS pick and the pick of a session with SS and
+FF loaded were 0.2 ps apart in mean and 5.5 ps apart in late arrival
+(``runs/release_1_2.rst``, first release run, Cause). The late and early
+distances between the views' registers and sign-off's picks were not
+measured.
 
 A view is kept only when plain ``sta`` reads it back in a scratch folder
 (``build/handoff/logs/read/<level>.<mode>/``) that holds the level's

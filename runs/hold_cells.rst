@@ -139,8 +139,10 @@ any release run.
 The tree stage with HB1xp67 and HB2xp67 freed
 ---------------------------------------------
 
-The same stage with only the two smaller HB cells freed (four threads,
-the same ``3_place.odb`` and partition views), read from its report::
+The same stage with only the two smaller HB cells freed (the flow of
+commit 732f977 with the ``unset_dont_use`` line that commit 35b8f5e
+adds, four threads, the same ``3_place.odb`` and partition views), read
+from its report::
 
    After the clock trees, before repair
      SS  setup WNS     -2.5 ps  TNS       -2.5 ps   hold WNS    -71.9 ps  TNS      -78.3 ps

@@ -10,6 +10,16 @@ The bench answers the surviving mutants of release 1.1's extra draws
 (``runs/mutant_survivors.rst``). The changes were judged on scratch builds
 first (``runs/spare_cells.rst``).
 
+Release 1.2 is the layouts of commit 604ef45, made by the release run
+below (a clean checkout, an empty build folder, ``make signoff`` ending
+with status 0), with the documents of the commit that records it:
+``xdb_port`` SIGNOFF PASS, ``xdb_bridge`` SIGNOFF OPEN on its two
+``tool:`` rows alone, every own check passing, ``make budgets`` and
+``make handoff`` rebuilt. One target is missed: the top's hold cells
+take 2.02% of its cell area against 2.0%. The first release run, of
+commit ba82095, failed the top's ``slack`` by 0.4 ps, and its layouts
+are not the release.
+
 First release run
 =================
 
@@ -283,37 +293,253 @@ reached 30% of the die after 23 minutes with 281 markers left when the
 trial was stopped, to give its cores to the second release run, so the
 top's trial has no verdict.
 
-Second release run
-==================
+Release run (commit 604ef45)
+============================
 
 ``make signoff`` was started at 08:48 UTC on 2026-12-27 in a clean
-checkout of commit 604ef45 with an empty build folder, beside the end of
-the first run's top sign-off and the top's trial. Its partition was
-placed, treed and routed byte for byte as in the first run (``5_route.odb``
-7ded7470a93e; stages 111, 16, 75, 492, 6, 266, 3 and 3,223 s on a
-shared machine). The ECO stage read the pick distances on the routed
-partition (0.7 ps at SS, 0.1 ps at FF; aims 3.7 and 3.1 ps) and repaired
-the same seven cells as the first run did at aims of 3.0 ps: its
-``5_2_eco.odb`` (2ef54387f409) and the finish stage's ``6_final.odb``
-(2ad7cd6f86b2) are byte for byte the first run's, whose partition sign-off
-passed. The run was stopped at landing in the partition's first timing
-view, by a signal to make, which removes the target of the stage it
-stops.
+checkout of commit 604ef45 with an empty build folder. It was stopped at
+the end of one working session in the partition's first timing view, by
+a signal to make, which removes the target of the stage it stops, and
+resumed at 10:53 UTC with ``make signoff`` in the same checkout and build
+folder. The resumed make redid no finished stage: each stage's stamp
+holds the hash of its inputs, and the sign-off stage of a level is run
+only when no key of a finished run with status 0 stands for the same
+tracked files and layouts. It ended with status 0 at 16:05 UTC. The run
+shared the machine with the experiments of ``runs/hold_cells.rst`` and
+the top's metal-only trial below.
+
+Commit 604ef45 is the flow of ba82095 with the ECO stage's aims widened
+by the distance between reference registers (first run, Fix). Every
+stage up to the top's routing came out byte for byte as in the first
+run: the partition's ``5_route.odb`` (7ded7470a93e), ``5_2_eco.odb``
+(2ef54387f409) and ``6_final.odb`` (2ad7cd6f86b2), and the top's
+``3_place.odb``, ``4_cts.odb`` (7172d965ee15) and ``5_route.odb``
+(235aedc85838). The partition's sign-off therefore judged the same
+layout as in the first run and gave the same figures.
+
+.. table:: Stage times of the release run (s), on a shared machine
+
+   ==================  ===============  ================
+   Stage               ``xdb_port``     ``xdb_bridge``
+   ==================  ===============  ================
+   synthesis           111              28
+   floorplan           16               10
+   power grid          75               69
+   placement           492              534
+   mirror              6                3
+   clock tree          266              1,545
+   mirror              3                --
+   routing             3,223            4,514
+   ECO                 1,675            2,940 (repair)
+   finish              44               49
+   views (SS/TT/FF)    138 / 144 / 115  --
+   sign-off            5,327            6,074
+   ==================  ===============  ================
+
+The partition's stages up to its finish ran in the first sitting; its
+views, both sign-off runs, the top's build and the own checks in the
+second.
+
+Partition
+---------
+
+::
+
+   SIGNOFF PASS xdb_port: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+with the figures of the first run's partition (setup +11.8 ps at SS, hold
++22.5 ps at SS and +5.6 ps at FF, 53.56 mW, drop 0.61%, 9,262.9 um2 of
+cells, 419,585 um of wire, mutants 30 of 30 and 20 of 20 in control).
+``lock`` is not applicable in a checkout with no lock folder beside it.
+
+Top
+---
+
+The ECO stage read the routed top at +5.1 ps setup and +6.5 / +9.0 ps
+hold, as in the first run, named sign-off's SS pick
+(``u_spine.u_read_mux.port_data[76]``, 5.5 ps from its own) and set its
+aims to 8.5 ps (setup) and 6.3 ps (hold). It repaired eight cells (seven
+slew buffers on eleven nets and one Vt swap on the ``scan_out[12]``
+path), routed every signal net again (26,051 nets, 0 markers) and read
+the result at::
+
+   After ECO
+     SS  setup WNS     13.1 ps  TNS        0.0 ps   hold WNS      6.9 ps  TNS        0.0 ps
+     FF  setup WNS    183.7 ps  TNS        0.0 ps   hold WNS      9.2 ps  TNS        0.0 ps
+   After ECO: 0 pins over their slew limit, 0 over their capacitance limit
+
+The top's sign-off (``-j 8``, with ``--record``) ended::
+
+   SIGNOFF OPEN xdb_bridge (not signed off): 26 passed; open: ir, drc;
+   not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``slack`` passes (36 of 36 items), so the top is open on its two
+``tool:`` rows alone, as release 1.1 was. Both were tried again on this
+layout and stay open::
+
+   OPEN  ir   fail drop/VDD: 2.9254 % (at most 0.8), 20.5 mV at u_port0 (43.344, 125.304)
+              fail drop/VSS: 2.9426 % (at most 0.8), 20.6 mV at u_port0 (43.152, 125.304)
+   OPEN  drc  fail rule/M4.W.3: 1114 of 'M4 vertical width may not be an even
+              integer multiple of its minimum width' (203 of 1,014 windows)
+
+The mutant draw passed with the control survivor of the first run
+(``rtl/xdb_tag_alloc.sv`` line 189, ``age[i] != 2'd3`` stuck at 1, in
+``u_port2``): 30 of 30, 19 of 20 in control.
+
+.. table:: Release 1.1 against release 1.2 (sign-off figures)
+
+   ===============================  ==============  ==============
+   Figure                           Release 1.1     Release 1.2
+   ===============================  ==============  ==============
+   partition setup at SS            +17.2 ps        +11.8 ps
+   partition hold at SS / FF        +26.4 / +6.0    +22.5 / +5.6
+   partition power                  53.60 mW        53.56 mW
+   partition drop                   0.57%           0.61%
+   partition cell area              9,074.4 um2     9,262.9 um2
+   top setup at SS                  +5.9 ps         +14.1 ps
+   top hold at SS / FF              +21.0 / +10.4   +6.9 / +9.2
+   top power                        217.0 mW        216.9 mW
+   top cell area                    2,888.5 um2     3,010.7 um2
+   top wire length                  230,721 um      232,952 um
+   top ``ir`` (tool row) VDD / VSS  4.36% / 4.00%   2.93% / 2.94%
+   top M4.W.3 markers (tool row)    1,076           1,114
+   outline, partition               20,034 um2      20,034 um2
+   outline, top                     96,881 um2      96,881 um2
+   ===============================  ==============  ==============
+
+Both powers are within 0.1% of release 1.1's (-0.06% and -0.05%). The
+top's least hold slack, +6.9 ps at SS, lies on the spine's
+``error_words`` to ``counts`` paths, as in the first run (+6.5 ps there).
+
+Own checks
+----------
+
+``make signoff``'s own checks ran on this run's sign-off netlists and
+parasitics after the top's sign-off::
+
+   SCAN PASS: 4 chains shifted 128 bits each after their lengths
+   SCAN PASS: 18 chains shifted 128 bits each after their lengths
+   XSTATE PASS: 689 checks, no control output unknown after reset
+   AREA PASS: xdb_port hold 2.97%, SLVT 0.03%
+   AREA PASS: xdb_bridge hold 2.02%, SLVT 0.04%
+   NESTED PASS: 1114 M4.W.3 markers, all inside the 20 SRAM footprints of the xdb_port instances
+   SPARE PASS: xdb_port 115 clusters, 1.95% of cell area, reach 11.7 um
+   SPARE PASS: xdb_bridge 68 clusters, 3.56% of cell area, reach 18.4 um
+   CLOCK PASS SS: tap spread 15.7 ps, skew 72.3 ps, insertion 515.0 ps
+   CLOCK PASS TT: tap spread 8.2 ps, skew 66.0 ps, insertion 381.3 ps
+   CLOCK PASS FF: tap spread 4.7 ps, skew 62.3 ps, insertion 306.6 ps
+   FLAT PASS func SS: setup 11.8 ps, hold 6.9 ps, propagated clocks
+   FLAT PASS func TT: setup 129.3 ps, hold 11.5 ps, propagated clocks
+   FLAT PASS func FF: setup 198.9 ps, hold 9.2 ps, propagated clocks
+   FLAT PASS scan SS: setup 5229.3 ps, hold 6.9 ps, propagated clocks
+   FLAT PASS scan TT: setup 5461.1 ps, hold 11.5 ps, propagated clocks
+   FLAT PASS scan FF: setup 5589.2 ps, hold 9.2 ps, propagated clocks
+   FLATIR PASS (every cell 0.71% VDD, 0.74% VSS; top's cells 0.26%, 0.23%;
+               partitions' M5 straps 0.42% on both, within the 0.8% share)
+
+The scan-shift runs were started by hand in the same checkout as soon as
+sign-off had written each level's netlist, and ``make signoff`` found
+their verdicts kept for the same inputs.
+
+``make ir-flat`` on the released top meets the top grid's share at the
+partitions' M5 straps (0.42% on both rails against 0.8%; release 1.1:
+0.92%), so the ``ir-flat`` row is gone from ``signoff/pending``. The
+worst cell is an SRAM of ``u_port0`` (4.99 mV on VDD, 5.15 mV on VSS).
+
+Budgets and hand-off
+--------------------
+
+``make budgets BUDGET_LAYOUTS="commit 604ef45"`` in the same checkout,
+from this run's sign-off netlists and parasitics, rebuilt
+``doc/budgets_table.rst``::
+
+   BUDGETS PASS: 36 port groups over 4 copies within their planned budgets
+
+The least hold margin is 2.3 ps, on ``u_port1``'s ``s_`` and ``n_``
+inputs (-2.7 ps against -5.0 ps; release 1.1: 1.7 ps on ``u_port0``);
+the least setup margin is 20.9 ps, on ``u_port1``'s ``s_`` outputs
+(release 1.1: 20.0 ps).
+
+``make handoff`` then wrote the 24 views and the manifest, whose check
+compares every layout with the hashes that sign-off recorded::
+
+   Clock-to-output at 3 fF, worst output
+     level       clock        slow (ps)   typical (ps)      fast (ps)  worst output (slow)
+     xdb_port    clk              608.4          445.8          356.3  scan_out[0]
+     xdb_bridge  clk              940.1          729.3          606.3  scan_out[12]
+     xdb_bridge  pclk             272.4          192.9          148.6  apb_pready
+   HANDOFF PASS: 24 views, build/handoff/MANIFEST written
+
+The views' reference registers against sign-off's picks, measured on
+these views with ``runs/experiments/handoff_offset.tcl`` (one session for
+each level and corner, ``func``), differ by at most 0.43 ps in mean
+arrival (the bridge's ``clk`` at FF; release 1.1: 0.38 ps at SS), and
+``doc/integration.rst`` (Hand-off views) gives the table. Their late and
+early arrivals were not compared.
+
+Hold cells of the top
+---------------------
+
+The top's hold cells take 2.02% of its cell area, over the release's aim
+of 2.0%, and stand in ``signoff/pending``. The tree stage placed all 836
+(60.9 um2, all BUFx2); the routing and ECO stages added none. Two
+changes were tried on this run's placed top (``runs/hold_cells.rst``,
+Hold cells of the top):
+
+* every HB delay cell freed: 441 hold cells (1.50%), but setup at SS
+  fell to -22.0 ps, with three HB4xp67 on one read-mux path; taken back;
+* HB1xp67 and HB2xp67 freed: 560 hold cells (1.37%), setup +3.5 ps at
+  SS and hold +10.0 ps at FF after the stage, as with BUFx2. The tree
+  and routing stages take these cells from commit 35b8f5e.
+
+A top with the second change has not been routed or signed off, so the
+release's figure stays 2.02%.
+
+Metal-only trial of the top
+---------------------------
+
+``make spare-trial-bridge BRIDGE_ECO_THREADS=6`` ran on the release top
+in the release checkout, beside the top's sign-off. It split ``_12426_``
+(driver ``_29533_/Y``, one load) through ``spare_011_invx1_0`` and
+``spare_011_invx1_1``, as on the first run's top. Its detailed routing
+stopped after 31 minutes, 90% through its first pass (256 markers so
+far), with::
+
+   [ERROR DRT-1231] Pin u_spine.error_words\[33\]$_DFF_P_/SE does not have access point
+
+a scan-enable pin on ``net5101``, which the change does not touch. The
+trial script then routed such nets again after destroying their wires
+and called the detailed router a second time in the same session (commit
+4408feb). On the release top that second call ran its first pass again
+and ended it with 571 markers (M1 118 and M2 402 of them spacing), about
+twice the 286 of the first run's trial, and its second pass still had
+540 at 90% when it was stopped. The script now starts
+a new session for each retry instead, with the nets of
+``trial/reopen_nets.txt`` destroyed before the global route ends (make
+recipe, at most four sessions); that form has not run on the top.
+
+Before that, the first run's final top was routed by the trial once with
+its fillers removed first (an experiment, not kept): its first pass met
+the same markers at the same points (114 at 20%, 251 at 70%, 286 at the
+end), so the fillers are not their cause. The M1 and M2 spacing markers
+of the first pass (69 and 211) match in kind and number those of the
+routing stage's own first pass (67 and 225), which its later passes
+cleared; the trial's detailed routing reruns its passes over the whole
+die, which costs about as much as the routing stage's. The top's trial
+has no ``frozen`` or ``equiv`` verdict.
+
 
 Not done
 ========
 
-* No release run of 1.2 has ended with status 0 yet. The first, of
-  ba82095, failed the top's ``slack`` by 0.4 ps; the second, of 604ef45,
-  was stopped after the partition's finish stage, whose final database
-  is byte for byte the first run's.
-* The top's ECO with the new aims has not been routed or signed off; its
-  own view reads the repaired path at +13.0 ps, which is +7.5 ps against
-  sign-off's reference only if routing keeps the estimate.
-* The top's metal-only trial has no verdict on any layout.
-* The own checks ran on the first run's layouts only, whose top failed
-  sign-off; ``make handoff`` has not run for release 1.2. The ``ir-flat``
-  row stays in ``signoff/pending`` until ``make ir-flat`` passes on the
-  released top.
-* The top's hold cells (2.02%) are over the release's aim of 2.0%, for a
-  cause not yet found.
+* The top's hold cells (2.02%) are over the release's aim of 2.0%. The
+  flow of commit 35b8f5e takes HB1xp67 and HB2xp67 for hold repair at the
+  top (1.37% at the tree stage on this run's placed top); no top built
+  with it has been routed or signed off. The row ``hold-cells-top``
+  stands in ``signoff/pending``.
+* The top's metal-only trial has no verdict (see above).
+* The top is not signed off: its ``ir`` and ``drc`` rows stay ``tool:``
+  rows, with ``make ir-flat`` and ``make drc-nested`` standing in.
+* The reference registers' late and early arrival distances between the
+  hand-off views and sign-off's picks were not measured.

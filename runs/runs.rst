@@ -50,4 +50,7 @@ had no sign-off run.
    2026-12-27  xdb_bridge  a6a2150     99beb39       M6 x2, routed     +60.5    0        +9.5 (FF)   0         n/a    3,029 um2   ``spare_cells.rst``
    2026-12-27  xdb_port    a6a2150     ba82095       1.2, first run    +11.8    0        +5.6 (FF)   0         0      9,263 um2   ``release_1_2.rst``
    2026-12-27  xdb_bridge  a6a2150     ba82095       1.2, first run    -0.4     -0.4     +6.5 (SS)   0         1,114  3,010 um2   ``release_1_2.rst``
+   2026-12-27  xdb_bridge  a6a2150     35b8f5e       HB1/HB2, tree     +3.5     0        +10.0 (FF)  not run   n/a    2,987 um2   ``hold_cells.rst``
+   2026-12-27  xdb_port    a6a2150     604ef45       1.2, release      +11.8    0        +5.6 (FF)   0         0      9,263 um2   ``release_1_2.rst``
+   2026-12-27  xdb_bridge  a6a2150     604ef45       1.2, release      +14.1    0        +6.9 (SS)   0         1,114  3,011 um2   ``release_1_2.rst``
    ==========  ==========  ==========  ============  ================  =======  =======  ==========  ========  =====  ==========  =============================
