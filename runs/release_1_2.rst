@@ -12,7 +12,7 @@ first (``runs/spare_cells.rst``).
 
 Release 1.2 is the layouts of commit 604ef45, made by the release run
 below (a clean checkout, an empty build folder, ``make signoff`` ending
-with status 0), with the documents of the commit that records it:
+with status 0), with the documents of commit fbc19e9, which records it:
 ``xdb_port`` SIGNOFF PASS, ``xdb_bridge`` SIGNOFF OPEN on its two
 ``tool:`` rows alone, every own check passing, ``make budgets`` and
 ``make handoff`` rebuilt. One target is missed: the top's hold cells

@@ -9,8 +9,8 @@ the return traffic back. A spine (`xdb_spine`) between the partitions holds the
 APB3 slave, the table-write broadcast, the event counters and the first-error
 capture.
 
-Release 1.2 is the layouts of commit 604ef45 with the documents of the
-commit that records its run, named in `runs/release_1_2.rst`. Its
+Release 1.2 is the layouts of commit 604ef45 with the documents of commit
+fbc19e9, whose run record is `runs/release_1_2.rst`. Its
 clean-checkout run of `make signoff`, made in two sittings of one checkout
 and build folder (the second redid no finished stage), ended with status
 0, every own check passing, and SIGNOFF PASS for `xdb_port` (27 checks,
