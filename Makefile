@@ -286,7 +286,19 @@ spare-trial: spare-trial-port spare-trial-bridge
 # $(call spare_trial,LEVEL,THREADS)
 define spare_trial
 	@rm -rf build/$(1)/trial
-	$(call run,$(1),8_spare_eco,LEVEL=$(1) THREADS=$(2) $(OPENROAD) flow/spare_eco.tcl)
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@for attempt in 1 2 3 4; do \
+	  echo "[$(1)] 8_spare_eco, session $$attempt"; \
+	  start=$$(date +%s); \
+	  LEVEL=$(1) THREADS=$(2) $(OPENROAD) flow/spare_eco.tcl > build/$(1)/logs/8_spare_eco_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  echo "8_spare_eco_$$attempt $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtimes.txt; \
+	  [ $$status -eq 0 ] && break; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then \
+	    tail -20 build/$(1)/logs/8_spare_eco_$$attempt.log; \
+	    echo "[$(1)] 8_spare_eco failed, see build/$(1)/logs/8_spare_eco_$$attempt.log"; exit 1; \
+	  fi; \
+	done
 	$(call run,$(1),8_spare_finish,FINISH_FROM=build/$(1)/trial/5_trial.odb FINISH_TO=build/$(1)/trial/6_trial \
 	  THREADS=$(2) $(OPENROAD) flow/finish_$(if $(filter xdb_port,$(1)),port,bridge).tcl)
 	signoff run signoff/$(1).trial.toml -D stage=trial/6_trial --only frozen,equiv,routing,drc,lvs -j 8 \

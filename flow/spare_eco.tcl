@@ -156,57 +156,61 @@ foreach changed [list $net {*}$ties] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
 
 # Detailed routing can stop with DRT-1231, a pin without an access
-# point, on a net that the change did not touch: on the top it stopped
-# so after 31 minutes on u_spine.error_words[33]'s scan-enable pin. That
-# net's wires go too and routing starts again, at most four times. The
-# nets are listed with the touched ones.
-proc drt_pin {block name} {
-  foreach candidate [list $name [string map {"\\" ""} $name]] {
-    set iterm [$block findITerm $candidate]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+# point, on a net that the change did not touch: on the release top it
+# stopped so after 31 minutes at u_spine.error_words[33]'s scan-enable
+# pin. A second detailed_route in the same session ended its first pass
+# with 571 markers, about twice the first session's 286, so the trial
+# starts again in a new session instead (the make recipe, exit status 3),
+# with the wires of the nets in $trial/reopen_nets.txt destroyed as well.
+set reopen_file $trial/reopen_nets.txt
 set reopened {}
-for {set attempt 1} {1} {incr attempt} {
-  set log $trial/detailed_route_$attempt.log
-  set failed [catch {
-    tee -file $log {
-      detailed_route \
-        -output_drc      $trial/spare_eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose         1
+if {[file exists $reopen_file]} {
+  set handle [open $reopen_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    set reopen [$block findNet $name]
+    if {$reopen eq "NULL"} {
+      error "$reopen_file names $name, which the database does not hold"
     }
-  } message]
-  if {!$failed} {
-    break
+    set wire [$reopen getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend reopened $reopen
+    lappend touched $reopen
   }
+  close $handle
+}
+global_route -end_incremental
+
+set log $trial/detailed_route.log
+if {[catch {
+  # tee runs the command as given, without substitution, so the list is
+  # built here
+  tee -file $log [list detailed_route \
+    -output_drc      $trial/spare_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1]
+} message]} {
   set handle [open $log]
   set text [read $handle]
   close $handle
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 4} {
-    error "detailed routing stopped on attempt $attempt: $message"
+  if {$message ne "DRT-1231" || ![llength $pins]} {
+    error "detailed routing stopped: $message"
   }
+  set handle [open $reopen_file a]
   foreach {- name} $pins {
-    set iterm [drt_pin $block $name]
+    set iterm [$block findITerm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "DRT-1231 names $name, which the database does not hold"
     }
-    set net [$iterm getNet]
-    puts "spare ECO: attempt $attempt stopped at $name without an access point; [$net getName] is routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend reopened $net
-    lappend touched $net
+    puts "spare ECO: detailed routing stopped at $name without an access point; [[$iterm getNet] getName] is routed again in a new session"
+    puts $handle [[$iterm getNet] getName]
   }
+  close $handle
+  exit 3
 }
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
@@ -220,7 +224,7 @@ puts $report "inverters [$first getName] -> ${net_name}_spare_mid -> [$second ge
 foreach changed $touched {
   puts $report "routed [$changed getName]: [expr {[$changed getWire] ne "NULL" ? "wired" : "no wire"}]"
 }
-puts $report "detailed routing attempts $attempt; nets routed again after DRT-1231: [llength $reopened]"
+puts $report "nets routed again after DRT-1231 in earlier sessions: [llength $reopened]"
 foreach net $reopened {
   puts $report "  [$net getName]"
 }
