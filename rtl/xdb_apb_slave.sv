@@ -164,10 +164,14 @@ module xdb_apb_slave (
   // Table data registers
   // ---------------------------------------------------------------------------
 
+  // The APB reset clears them only while apb_psel is 0: an access that the
+  // master keeps open across the reset runs again with the data it began with
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
-      data0 <= 32'd0;
-      data1 <= 32'd0;
+      if (!apb_psel) begin
+        data0 <= 32'd0;
+        data1 <= 32'd0;
+      end
     end else if (apb_pready && apb_psel && apb_penable && apb_pwrite && aligned) begin
       if (apb_word == WORD_DATA0) begin
         data0 <= apb_pwdata;

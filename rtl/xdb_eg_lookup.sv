@@ -38,6 +38,8 @@ module xdb_eg_lookup (
   // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0]   tagtab_read_data,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic          tagtab_write,
+  input  logic [6:0]    tagtab_write_index,
   output logic [6:0]    live_index,
   input  logic          live,
   input  logic          live_generation,
@@ -129,6 +131,7 @@ module xdb_eg_lookup (
   logic         s3_unsupported;
   logic         s3_mismatch;
   logic         s3_completion;
+  logic         s3_tag_written;
 
   // The intact flag stays set while the destination edge is up in every
   // cycle from the arbiter's grant on
@@ -159,6 +162,12 @@ module xdb_eg_lookup (
     s3_unsupported   <= !(is_write || is_read || is_completion);
     s3_mismatch      <= (type_class != launch_class);
     s3_completion    <= is_completion;
+  end
+
+  // A table write of the tag at the edge of its read: the word read is the
+  // old entry, so the check takes the live bit as it stood before the write
+  always_ff @(posedge clk) begin
+    s3_tag_written <= tagtab_write && (tagtab_write_index == tagtab_address);
   end
 
   assign np_after_launch = s3_np;
@@ -194,7 +203,8 @@ module xdb_eg_lookup (
   assign live_index = s3_hdr[76:70];
   assign tag_live   = live
                       && (live_generation == s3_hdr[77])
-                      && !(s4_clear && (s4_clear_index == s3_hdr[76:70]));
+                      && !(s4_clear && (s4_clear_index == s3_hdr[76:70]))
+                      && !s3_tag_written;
 
   // Late bit of this generation, unless the message one stage ahead takes it
   assign tag_late   = live_late[s3_hdr[77]]

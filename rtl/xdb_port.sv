@@ -267,6 +267,8 @@ module xdb_port #(
   logic         ig_traverse_intact;
   logic         ig_traverse_tag_write;
   logic [6:0]   ig_traverse_tag_index;
+  logic         eg_traverse_tag_write;
+  logic [6:0]   eg_traverse_tag_index;
   logic [35:0]  ig_traverse_tag_entry;
   logic         ig_traverse_notice;
   logic [7:0]   ig_traverse_notice_tag;
@@ -305,6 +307,8 @@ module xdb_port #(
     .tagtab_read         (eg_tagtab_read),
     .tagtab_address      (eg_tagtab_address),
     .tagtab_read_data    (eg_tagtab_read_data),
+    .tagtab_write        (eg_traverse_tag_write),
+    .tagtab_write_index  (eg_traverse_tag_index),
     .live_index          (south_live_index),
     .live                (south_live),
     .live_generation     (south_live_generation),
@@ -438,8 +442,6 @@ module xdb_port #(
   logic [159:0] eg_traverse_data;
   logic         eg_traverse_resp;
   logic         eg_traverse_intact;
-  logic         eg_traverse_tag_write;
-  logic [6:0]   eg_traverse_tag_index;
   logic [35:0]  eg_traverse_tag_entry;
   logic         eg_traverse_notice;
   logic [7:0]   eg_traverse_notice_tag;
@@ -467,6 +469,8 @@ module xdb_port #(
     .tagtab_read         (ig_tagtab_read),
     .tagtab_address      (ig_tagtab_address),
     .tagtab_read_data    (ig_tagtab_read_data),
+    .tagtab_write        (ig_traverse_tag_write),
+    .tagtab_write_index  (ig_traverse_tag_index),
     .live_index          (north_live_index),
     .live                (north_live),
     .live_generation     (north_live_generation),

@@ -74,8 +74,12 @@ module xdb_report (
   // Error report, one per cycle in fixed order
   // ---------------------------------------------------------------------------
 
+  // Cleared with err_valid, so that code and header are 0 whenever it is 0
   always_ff @(posedge clk) begin
-    if (ingress_fail) begin
+    if (!rst_n) begin
+      err_code <= 5'd0;
+      err_hdr  <= 64'd0;
+    end else if (ingress_fail) begin
       err_code <= {1'b0, ingress_code};
       err_hdr  <= ingress_header;
     end else if (egress_fail) begin
