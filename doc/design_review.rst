@@ -23,8 +23,11 @@ The first review found seven faults.
    R1    After an odd number of APB accesses a       high      Four-phase handshake on levels. Each reset      ``apb_reset``,
          reset of one side alone makes the core                drives its own level low, the core acts only    ``core_reset``
          replay the last table write, or write                 on a rise seen after its own reset, the held
-         cleared data, under live traffic.                     data has no reset. Minimum reset lengths of
-                                                               64 ``clk`` and 4 ``pclk`` cycles.
+         cleared data, under live traffic.                     data has no reset, and DATA0 and DATA1 are
+                                                               cleared only while ``apb_psel`` is 0, so an
+                                                               access held open across an APB reset runs
+                                                               again with its own data. Minimum reset
+                                                               lengths of 64 ``clk`` and 4 ``pclk`` cycles.
    R2    Posted writes that match no window take     high      The failed header's far-end credit returns to   ``errors``
          north credits that never return, and a                its counter, its tag is freed, a non-posted
          dropped read holds its tag for ever.                  request is answered from a response queue,

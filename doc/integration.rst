@@ -62,6 +62,8 @@ The block needs the clocks below. Both enter at the spine's south end.
    ``pclk``  10.0 ns    APB clock, asynchronous to ``clk``
    ========  =========  ===================================================
 
+``pclk`` may be stopped while no APB access is open.
+
 Inside the block ``clk`` runs from its pin to a root buffer at the die
 centre and from there over an H-tree on M6 and M7 to a tap at each
 partition's clock pin and at the spine's own taps. Each partition builds
@@ -161,6 +163,10 @@ side, and an APB reset does not stop traffic. With ``scan_mode`` = 1 the
 tester drives both resets directly and may hold one for a single clock
 edge.
 
+A core reset drops the requests in flight. Apply it only when no completion
+of an earlier request can still reach the bridge, that is with the fabric
+drained or the partners reset with it.
+
 Partners
 ========
 
@@ -235,8 +241,8 @@ adds no shift cycles.
 Software
 ========
 
-After a core reset every port is disabled and the SRAM contents are unknown.
-Software brings a port up in this order:
+After power-up the SRAM contents are unknown. A core reset keeps them and
+disables every port. Software brings a port up in this order:
 
 1. write the ingress and egress ID map entries of every bus in use and mark
    the others invalid,
@@ -245,8 +251,10 @@ Software brings a port up in this order:
 4. write the port control register with the port's domain, the timeout period
    and the enable bit.
 
-A tag release (table target 7) is issued only after the fabric has drained,
-because it returns tags whose late completions could still arrive.
+Software issues a tag release (table target 7) after an edge has gone down or
+tags have timed out, once no completion of a request that the bridge has
+launched can still arrive. Requests that wait in the bridge's queues do not
+count.
 
 Hand-off views
 ==============

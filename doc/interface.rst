@@ -167,7 +167,8 @@ Each edge has a pair of ready levels: ``s_bridge_ready`` and ``s_tl_ready``
 on the south edge, ``n_bridge_ready`` and ``n_xbar_ready`` on the north
 edge. An edge is up in a cycle where both of its levels were 1 at the
 previous edge. The bridge drives its ready level to 0 while its core domain is
-in reset, and to 1 from the second cycle after the reset ends.
+in reset, and to 1 at the third rising edge of ``clk`` after ``rst_n`` rises
+(the first in scan mode).
 
 While an edge is down:
 
@@ -264,7 +265,8 @@ which they arrived. Between classes:
 
 A failed header is removed from the stream without changing the order of the
 others. The port enable is sampled when a header is launched, so a header
-launched while its port is disabled fails with ``disabled``.
+launched while its port is disabled fails with ``disabled``. A port control
+write captured at edge c governs the headers launched from edge c+1 on.
 
 Errors
 ======
@@ -298,8 +300,8 @@ lowest code.
 A header with ``class_mismatch`` is queued and launched under the class that
 it was sent with and fails at the check, without an unsupported request
 completion. A header sent with class 3 is ignored and returns no credit.
-Codes 1, 2 and 4 to 6 on a non-posted request send an unsupported request
-completion. A failed header that was discarded because its edge went down
+Codes 1, 2 and 4 to 6 on a header sent with class NP send an unsupported
+request completion. A failed header that was discarded because its edge went down
 gives no credit back, but is reported and counted. For ``tag_timeout`` the reported header holds the fabric tag in
 bits 71:64 and 0 elsewhere. Reported error codes carry the direction in bit 4
 (0 ingress, 1 egress). When ``err_valid`` is 0, ``err_code`` and ``err_hdr``
@@ -388,6 +390,7 @@ when it is enabled and ``base[63:12] <= address[63:12] <= limit[63:12]``.
 The lowest-numbered matching window is used. With ``NUM_WINDOWS`` = N, the
 translation index is ``{window, address[shift +: 8 - log2(N)]}``. The bridge
 is built with N = 4, so the index is ``{window[1:0], address[shift +: 6]}``.
+Index bits above address bit 63 are 0.
 
 .. table:: Events, counter k of each port
 
@@ -413,7 +416,10 @@ is built with N = 4, so the index is ``{window[1:0], address[shift +: 6]}``.
    ===  =====================================================================
 
 Counters are 32 bits and wrap. At most one event of each counter occurs in a
-cycle. Events 0 and 1 count forwarded headers only. An unsupported request
+cycle. Events 0 and 1 count each header other than an unsupported request
+completion that leaves with ``valid`` 1, including one in the cycle after a
+partner drops its ready level. A discarded header is not counted. An
+unsupported request
 completion is counted under event 14 or 15 when it leaves. If its slot meets
 a down edge, the completion stays queued and is counted when it leaves in a
 later slot. An event in the same cycle as the clear of its counter is
@@ -443,6 +449,9 @@ are allowed and a test must accept either.
                                                  tag is given to a new request (at least 7 cycles after the
                                                  first). A later duplicate from the same domain is
                                                  forwarded to the new request.
+   completion whose tag table read (edge 3)      Checked either wholly against the old entry and live bit or
+   falls at the edge of a table write of its     wholly against the new ones. The order is free.
+   tag
    completion and the timeout of its tag         If the completion is checked before the timeout reaches the
                                                  check, it is forwarded, otherwise dropped. The tag is freed
                                                  exactly once either way.
@@ -479,10 +488,11 @@ Each reset clears only its own domain.
                                        window is disabled. Ready outputs 0. The ID maps, the
                                        address translation table and the tag tables (SRAMs)
                                        keep their contents.
-   ``preset_n``   4 ``pclk`` cycles    APB slave and DATA0, DATA1 cleared. Traffic continues.
+   ``preset_n``   4 ``pclk`` cycles    APB slave cleared, and DATA0 and DATA1 in each cycle of
+                                       the reset in which ``apb_psel`` is 0. Traffic continues.
                                        A TABLE write in progress lands entirely or not at all.
                                        An access that the master keeps open across the reset
-                                       is run again after it.
+                                       is run again after it, with the data it began with.
    =============  ===================  ======================================================
 
 After ``rst_n`` every port is disabled, so software must write every table

@@ -115,7 +115,9 @@ minimum core reset is 64 ``clk`` cycles.
 APB reset
 ---------
 
-An APB reset clears the APB slave, DATA0 and DATA1 and the request level.
+An APB reset clears the APB slave and the request level. It clears DATA0 and
+DATA1 only in cycles in which ``apb_psel`` is 0, so an access that the master
+keeps open across the reset runs again with the data that it began with.
 Traffic continues. The held address and data of the handshake have no reset
 and are loaded only at the start of an access while the request is low, so the
 core either has already taken the whole write or never sees it. The minimum APB
@@ -288,15 +290,21 @@ A completion in the other direction addresses the tag table with its tag index
 at edge 3 and is checked at edge 4. It passes when the live bit is set, the
 stored generation equals its generation bit and, where the entry asks for it,
 its source domain equals the expected domain. A passing completion is
-restored. A final one (``last`` = 1) clears the live bit and sends a free
-message (index, generation) back to the allocator through two pipeline
-registers. A completion that fails is dropped and reported. A failing final
+restored. A final one (``last`` = 1, sent with class Cpl) clears the live
+bit and sends a free message (index, generation) back to the allocator
+through two pipeline registers. A completion that fails is dropped and reported. A failing final
 completion sends a late message (index, generation), so that the allocator can
 clear a stale bit, but only while the far end's late bit of that tag and
 generation is set. That bit is set when a timeout notice clears the live bit,
 and cleared by the late message, by a new table write of that generation or
 by a tag release. A free in the same cycle as the timeout notice leaves it
 clear.
+
+The tag table's word is registered at edge 3, before a table write at that
+same edge lands, while the live vector is read after it. A flop beside the read
+marks a write of the same tag at that edge, and the completion is then checked
+as the tag stood before the write: the live bit counts as clear, so the
+completion is dropped with ``cpl_unexpected``.
 
 Timeout and generation
 ----------------------
@@ -320,16 +328,21 @@ completion never free one tag twice. Because the generation flips only at a
 timeout, a tag whose previous use timed out with a completion still missing is
 held back at a second timeout, and a completion that is two timeouts late
 cannot match a newer request. A TABLE write to target 7 clears all stale bits
-of the chosen directions and returns every quarantined tag. Software issues it
-only once the fabric has drained.
+of the chosen directions and returns every quarantined tag. Software issues a
+tag release after an edge has gone down or tags have timed out, once no
+completion of a request that the bridge has launched can still arrive.
+Requests that wait in the bridge's queues do not count.
 
-A header is discarded if its destination edge is down in any cycle from its
-launch until its output register loads. It is still checked, so a discarded
-completion frees its tag and a discarded failed request is answered. A
+A header is discarded if its destination edge is down in any cycle from the
+one before its launch register loads to the one in which its output register
+loads. It is still checked, so a discarded completion frees its tag and a
+discarded failed request is answered. A
 discarded request that passes keeps its tag until the timeout, and its tag
 table entry and live bit are written. Its stale bit is then never cleared by a
 late completion, so after two such requests on one tag the tag stays
-quarantined until a tag release, as after a partner reset. A period of 0 stops aging. The divider counts up to
+quarantined until a tag release, as after a partner reset. A period of 0
+stops aging and is meant for test, because a tag is then freed only by a
+passing final completion or a core reset. The divider counts up to
 the period, so a shorter period takes effect at once. A timeout is reported on
 ``evt_`` and ``err_`` one cycle after the allocator handles it.
 
@@ -820,4 +833,4 @@ Integration requirements
 * In functional mode ``rst_n`` lasts at least 64 ``clk`` cycles and
   ``preset_n`` at least 4 ``pclk`` cycles.
 * Software writes every reachable table entry before setting a port's enable
-  bit, and issues a tag release only after the fabric has drained.
+  bit, and issues tag releases as Timeout and generation states.
