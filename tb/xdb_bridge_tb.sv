@@ -169,6 +169,7 @@ module xdb_bridge_tb;
   // edge (n_eg in, n_ig out). Expected streams are kept per output
   // side, so records with side 1 belong to the ingress stream.
   string        test_name;
+  string        only_case = "";
   bit           verbose = 0;
   int           seed;
   longint       cycle = 0;
@@ -264,14 +265,40 @@ module xdb_bridge_tb;
   logic [191:0] live_request;
   longint       last_out  [4][2];
 
+  // Final completion copied onto the table write of its tag
+  bit           dup_armed = 0;
+  int           dup_port;
+  int           dup_side;
+  logic [191:0] dup_word;
+  longint       dup_stamp;
+  bit           dup_alt_on;
+  pred_t        dup_alt;
+  longint       sent_stamp[4][2];
+
   // APB
   bit           apb_abort = 0;
   bit           apb_check;
   bit           apb_first_after_reset = 0;
+  int           apb_resets = 0;
+  bit           reset_open = 0;
+  bit           reset_held = 0;
+  bit           pready_in_reset = 0;
+  bit           data_unknown = 0;
   logic [31:0]  data0_shadow = 32'd0;
   logic [31:0]  data1_shadow = 32'd0;
+  logic [31:0]  data0_kept;
+  logic [31:0]  data1_kept;
   int           apb_core_waits_max;
   int           apb_core_waits_min;
+
+  // ---------------------------------------------------------------
+  // Directed case selection
+  // ---------------------------------------------------------------
+  // +only=NAME keeps one named directed case of a test and skips the
+  // other named ones, so that each can be reproduced alone
+  function automatic bit case_on(string name);
+    return only_case == "" || only_case == name;
+  endfunction
 
   // ---------------------------------------------------------------
   // Failure report
@@ -677,6 +704,31 @@ module xdb_bridge_tb;
   endfunction
 
   // ---------------------------------------------------------------
+  // Copy of a final completion at the table write of its tag
+  // ---------------------------------------------------------------
+  // The copy is dropped or forwarded with the next request's entry,
+  // depending on the edge of the write, which is known only once that
+  // request has left. Both outcomes stay open here and the test
+  // settles them afterwards.
+  function automatic void on_dup_send(int p, int side, send_t s, longint stamp);
+    expect_t x;
+    dup_armed = 0;
+    dup_stamp = stamp;
+    count_event(p, side == 0 ? EV_IG_CPLDROP : EV_EG_CPLDROP, 1);
+    if (!dup_alt_on)
+      return;
+    x.pred       = dup_alt;
+    x.pred.maybe = 1;
+    x.stamp      = stamp;
+    x.cut        = 0;
+    x.alt_on     = 0;
+    x.source     = s.word;
+    x.source_cls = s.cls;
+    push_exp(p, 1 - side, 2, x);
+    count_event(p, side == 0 ? EV_IG_SENT : EV_EG_SENT, 1);
+  endfunction
+
+  // ---------------------------------------------------------------
   // Prediction of a header that the bench sends
   // ---------------------------------------------------------------
   function automatic void on_send(int p, int side, send_t s, longint stamp);
@@ -696,6 +748,12 @@ module xdb_bridge_tb;
       $display("%0d send port %0d side %0d class %0d %s", stamp, p, side, s.cls, hex192(s.word));
     index   = int'(hdr[76:70]);
     race    = 0;
+    sent_stamp[p][side] = stamp;
+
+    if (dup_armed && p == dup_port && side == dup_side && s.cls == 2 && s.word == dup_word) begin
+      on_dup_send(p, side, s, stamp);
+      return;
+    end
 
     if (s.raw) begin
       count_event(p, side == 0 ? EV_IG_SENT : EV_EG_SENT, 0);
@@ -1244,6 +1302,31 @@ module xdb_bridge_tb;
   end
 
   // ---------------------------------------------------------------
+  // Error report at the partition ports
+  // ---------------------------------------------------------------
+  // Only the ports of the partitions are referenced, because nothing
+  // else inside the DUT survives in the gate-level runs. The first
+  // edges after power-up are skipped, as they load the reset.
+  logic [3:0]   err_valid_at;
+  logic [19:0]  err_code_at;
+  logic [255:0] err_hdr_at;
+
+  assign err_valid_at = {dut.u_port3.err_valid, dut.u_port2.err_valid,
+                         dut.u_port1.err_valid, dut.u_port0.err_valid};
+  assign err_code_at  = {dut.u_port3.err_code, dut.u_port2.err_code,
+                         dut.u_port1.err_code, dut.u_port0.err_code};
+  assign err_hdr_at   = {dut.u_port3.err_hdr, dut.u_port2.err_hdr,
+                         dut.u_port1.err_hdr, dut.u_port0.err_hdr};
+
+  always @(negedge clk) begin
+    if (cycle >= 2)
+      for (int p = 0; p < 4; p++)
+        if (!err_valid_at[p] && (err_code_at[p*5 +: 5] != 5'd0 || err_hdr_at[p*64 +: 64] != 64'd0))
+          fail($sformatf("u_port%0d: err_code %02h err_hdr %016h while err_valid is 0, rst_n %0b scan_mode %0b",
+                         p, err_code_at[p*5 +: 5], err_hdr_at[p*64 +: 64], rst_n, scan_mode));
+  end
+
+  // ---------------------------------------------------------------
   // APB master
   // ---------------------------------------------------------------
   function automatic bit apb_domain(logic [11:0] addr);
@@ -1259,6 +1342,7 @@ module xdb_bridge_tb;
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit err, output bit aborted);
     int waits;
+    int resets;
     waits   = 0;
     rdata   = '0;
     err     = 0;
@@ -1269,25 +1353,21 @@ module xdb_bridge_tb;
       aborted = 1;
       return;
     end
+
+    // Once selected, the access stays open across an APB reset until
+    // apb_pready, as from a master outside the APB reset domain
     #(0.1);
+    resets      = apb_resets;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
     apb_paddr   = addr;
     apb_pwdata  = wdata;
     @(posedge pclk);
-    if (apb_abort) begin
-      aborted = 1;
-      return;
-    end
     #(0.1);
     apb_penable = 1'b1;
     forever begin
       @(posedge pclk);
-      if (apb_abort) begin
-        aborted = 1;
-        return;
-      end
       if (apb_pready) begin
         rdata = apb_prdata;
         err   = apb_pslverr;
@@ -1301,7 +1381,8 @@ module xdb_bridge_tb;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
 
-    if (apb_check) begin
+    // Wait states of an access held across a reset are not counted
+    if (apb_check && resets == apb_resets) begin
       if (!core_domain(addr) && (waits > (apb_first_after_reset ? 3 : 0) || err))
         fail($sformatf("APB register %03h answered after %0d wait states, error %0d",
                        addr, waits, err));
@@ -1332,10 +1413,11 @@ module xdb_bridge_tb;
   endtask
 
   task automatic set_data(input logic [63:0] data);
-    if (data0_shadow != data[31:0])
+    if (data_unknown || data0_shadow != data[31:0])
       reg_write(12'h008, data[31:0]);
-    if (data1_shadow != data[63:32])
+    if (data_unknown || data1_shadow != data[63:32])
       reg_write(12'h00C, data[63:32]);
+    data_unknown = 0;
   endtask
 
   function automatic logic [31:0] table_word(logic [3:0] ports, logic [3:0] target,
@@ -1622,18 +1704,32 @@ module xdb_bridge_tb;
     flush_at_down = 1;
   endfunction
 
+  // The master holds an open access through the pulse. DATA0 and
+  // DATA1 may then keep their contents, so both are written again
+  // before the next table write.
   task automatic apb_reset_pulse(input int length, input real phase);
     #(phase);
-    preset_n    = 1'b0;
-    apb_abort   = 1;
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
+    preset_n   = 1'b0;
+    apb_abort  = 1;
+    apb_resets++;
+    reset_open = apb_psel;
+    pready_in_reset = 0;
+    data0_kept = data0_shadow;
+    data1_kept = data1_shadow;
+    if (apb_psel)
+      data_unknown = 1;
     data0_shadow = 32'd0;
     data1_shadow = 32'd0;
     #(2.0 * pclk_half * length);
     preset_n  = 1'b1;
     apb_abort = 0;
+    reset_held = reset_open && !pready_in_reset;
   endtask
+
+  // An access that ends inside the pulse leaves apb_psel 0 for the rest of it
+  always @(posedge pclk)
+    if (!preset_n && apb_pready)
+      pready_in_reset = 1;
 
   task automatic wait_core_up();
     logic [31:0] v;
@@ -2293,6 +2389,180 @@ module xdb_bridge_tb;
     check_capture(p);
   endtask
 
+  // Copy of a final completion whose tag table read meets the table
+  // write of the next request on the tag. Requests enter on side
+  // from, with every tag but the last held. R1 takes the last tag, R2
+  // waits for it, and C2, a copy of R1's completion C1, is captured
+  // offset cycles after C1. R1 and R2 differ in requester and in the
+  // domain that their tag entries hold.
+  function automatic send_t dup_read(int p, int from, bit second);
+    send_t      s;
+    logic [7:0] bus;
+    if (from == 0) begin
+      s = g.ig_request(p, 1);
+      s.word[127:120] = second ? 8'h02 : 8'h01;
+      s.word[95:32]   = second ? 64'h0000_0001_0010_0100 : 64'h0000_0001_0000_0100;
+    end else begin
+      s   = g.eg_request(p, 1);
+      bus = second ? 8'h91 : 8'h90;
+      s.word[127:120] = bus;
+      s.word[183:176] = m.eg_map[p][bus].domain;
+    end
+    return s;
+  endfunction
+
+  task automatic dup_sweep(input int p, input int from);
+    int           side;
+    int           d;
+    int           index;
+    int           rel;
+    int           hits;
+    bit           gen;
+    bit           forwarded;
+    job_t         held_jobs [$];
+    job_t         first;
+    job_t         second;
+    send_t        c1;
+    send_t        r2;
+    pred_t        r2_pred;
+    tag_t         saved [2][TAGS];
+    capture_t     c;
+    longint       c1_stamp;
+    logic [31:0]  status;
+
+    side = 1 - from;
+    d    = from == 0 ? DIR_IG : DIR_EG;
+    hold_cpl[p][side]     = 1;
+    strict_alloc[p][from] = 1;
+    clear_regs(4'(1 << p), 4'(1 << p));
+
+    for (int i = 0; i < TAGS - 1; i++) begin
+      tmp_send = from == 0 ? g.ig_request(p, 1) : g.eg_request(p, 1);
+      push_send(p, from, 1, tmp_send);
+    end
+    wait_jobs(p, side, TAGS - 1);
+    for (int i = 0; i < TAGS - 1; i++)
+      held_jobs.push_back(take_job(p, side));
+
+    hits = 0;
+    for (int offset = 3; offset <= 15; offset++) begin
+      tmp_send = dup_read(p, from, 0);
+      send_one(p, from, tmp_send, 0);
+      wait_jobs(p, side, 1);
+      first = take_job(p, side);
+      index = job_tag(first);
+      gen   = side == 1 ? first.request[175] : first.request[109];
+      if (index != TAGS - 1)
+        fail($sformatf("port %0d side %0d: first read got tag %0d, expected %0d", p, side, index, TAGS - 1));
+
+      r2 = dup_read(p, from, 1);
+      if (from == 0)
+        r2_pred = m.ingress(p, 1, r2.word[159:32], r2.word[31:0]);
+      else
+        r2_pred = m.egress(p, 1, r2.word);
+      push_send(p, from, 1, r2);
+      wait_cycles(12);
+      if (job_count(p, side) != 0)
+        fail($sformatf("port %0d side %0d: second read did not wait for a tag", p, side));
+      clear_regs(4'(1 << p), 4'd0);
+
+      // Forwarded copy with R2's entry, where no domain is checked
+      c1 = from == 0 ? g.north_completion(p, first.request, 1) : g.south_completion(p, first.request, 1);
+      dup_alt_on = 0;
+      if (from == 1) begin
+        saved = m.tags[p];
+        m.tags[p][d][index].busy      = 1;
+        m.tags[p][d][index].gen       = gen;
+        m.tags[p][d][index].uncertain = 0;
+        m.tags[p][d][index].requester = r2_pred.orig_requester;
+        m.tags[p][d][index].tag       = r2_pred.orig_tag;
+        m.tags[p][d][index].domain    = r2_pred.tag_domain;
+        dup_alt = m.ingress(p, 2, c1.word[159:32], c1.word[31:0]);
+        m.tags[p] = saved;
+        if (dup_alt.code != ERR_NONE)
+          fail($sformatf("bench case: copy against the second read predicts code %0d", dup_alt.code));
+        dup_alt_on = 1;
+      end
+
+      push_send(p, side, 2, c1);
+      while (send_size(p, side, 2) != 0)
+        wait_cycles(1);
+      c1_stamp  = sent_stamp[p][side];
+      dup_port  = p;
+      dup_side  = side;
+      dup_word  = c1.word;
+      dup_armed = 1;
+      while (cycle < c1_stamp + offset - 1)
+        wait_cycles(1);
+      push_send(p, side, 2, c1);
+      while (send_size(p, side, 2) != 0)
+        wait_cycles(1);
+      wait_jobs(p, side, 1);
+      second = take_job(p, side);
+      if (job_tag(second) != index)
+        fail($sformatf("port %0d side %0d: second read got tag %0d, expected %0d", p, side,
+                       job_tag(second), index));
+      wait_cycles(20);
+
+      // Edge 3 of C2 against edge 6 of R2: before, at or after
+      rel       = int'(dup_stamp + 2 - (second.seen - 1));
+      forwarded = dup_alt_on && exp_size(p, from, 2) == 0;
+      exp_clear(p, from, 2);
+      if (rel == 0)
+        hits++;
+      if (forwarded && rel < 0)
+        fail($sformatf("port %0d side %0d: copy checked %0d cycles before the table write of tag %0d was forwarded",
+                       p, side, -rel, index));
+      if (from == 1 && rel > 0 && !forwarded)
+        fail($sformatf("port %0d side %0d: copy checked %0d cycles after the table write of tag %0d was dropped",
+                       p, side, rel, index));
+
+      // Expected capture and counters of C2
+      c.code  = {side[0], 4'(ERR_CPL_UNEXP)};
+      c.h0    = c1.word[159:128];
+      c.h1    = c1.word[127:96];
+      c.stamp = cycle;
+      if (forwarded) begin
+        ev_min[p][side == 0 ? EV_IG_SENT : EV_EG_SENT]++;
+        m.tags[p][d][index].busy      = 0;
+        m.tags[p][d][index].freeing   = 0;
+        m.tags[p][d][index].free_seen = 0;
+        m.tags[p][d][index].free_at   = cycle;
+      end else begin
+        ev_min[p][side == 0 ? EV_IG_CPLDROP : EV_EG_CPLDROP]++;
+        m.late(p, d, index, gen);
+        if (from == 1 || rel <= 0)
+          push_capture(p, c);
+        if (from == 0 && rel >= 0) begin
+          c.code = {side[0], 4'(ERR_CPL_MISMATCH)};
+          push_capture(p, c);
+        end
+      end
+
+      // R2's own completion goes to R2's requester unless the copy took it
+      tmp_send = answer(p, second);
+      send_one(p, side, tmp_send, 0);
+      drain(300, 1);
+      check_capture(p);
+      reg_read(12'h200 + 12'(16 * p), status);
+      $display("port %0d side %0d offset %0d: copy read %0d cycles from the table write, %s, ERRST %08h",
+               p, side, offset, rel, forwarded ? "forwarded" : "dropped", status);
+    end
+    if (hits == 0)
+      fail($sformatf("port %0d side %0d: no copy met the table write of its tag", p, side));
+
+    foreach (held_jobs[i]) begin
+      tmp_send = answer(p, held_jobs[i]);
+      push_send(p, side, 2, tmp_send);
+    end
+    drain(2000, 1);
+    hold_cpl[p][side]     = 0;
+    strict_alloc[p][from] = 0;
+    check_credits_idle();
+    check_events(p);
+    check_capture(p);
+  endtask
+
   task automatic test_tags();
     send_t s;
     job_t  j;
@@ -2453,6 +2723,12 @@ module xdb_bridge_tb;
     drain(3000, 1);
     check_credits_idle();
     check_all_registers();
+
+    // Copy of a final completion at the table write of its tag
+    if (case_on("dup_ingress"))
+      dup_sweep(0, 0);
+    if (case_on("dup_egress"))
+      dup_sweep(1, 1);
 
     // Third timeouts of a low and a high tag in each direction
     table_write(4'hF, 7, 0, 64'd3);
@@ -2876,6 +3152,53 @@ module xdb_bridge_tb;
   // ---------------------------------------------------------------
   // APB reset in each cycle of a table write
   // ---------------------------------------------------------------
+  // Port 0 control write, open across a reset at several points of
+  // the access. The port domain shows in the source domain of the
+  // unsupported request completion that answers a failing egress read.
+  task automatic held_port_write();
+    int          edges;
+    real         phase;
+    logic [7:0]  domain;
+    send_t       s;
+
+    for (int k = 0; k < 8; k++) begin
+      edges = k < 6 ? k : k - 4;
+      phase = k < 6 ? 0.3 * pclk_half : 0.05 * pclk_half;
+      table_write(4'b0001, 6, 0, port_data(1, 8'h2A, 24'd0));
+      reg_write(12'h008, 32'h0000_2B01);
+      reg_write(12'h00C, 32'h0000_0000);
+      @(posedge pclk);
+      table_access_fork(table_word(4'b0001, 6, 0));
+      wait (apb_psel);
+      repeat (edges) @(posedge pclk);
+      apb_reset_pulse(6, phase);
+      wait (fork_done);
+      if (fork_aborted)
+        fail("port control write aborted by the APB reset");
+      if (!reset_open)
+        fail($sformatf("APB reset %0d edges into the access found it closed", edges));
+
+      // An error response leaves the old entry, none the new one
+      domain = fork_err ? 8'h2A : 8'h2B;
+      m.table_write(4'b0001, 6, 0, port_data(1, domain, 24'd0));
+      $display("APB reset %0d edges and %0.2f ns into a held port control write: pslverr %0d, domain %02h expected",
+               edges, phase, fork_err, domain);
+
+      s = g.eg_request(0, 1);
+      s.word[183:176] = s.word[183:176] ^ 8'h01;
+      expect_code(0, 1, s, ERR_IDMAP);
+      send_one(0, 1, s, 20);
+      s = g.ig_request(0, 0);
+      send_one(0, 0, s, 0);
+      s = g.ig_request(0, 1);
+      send_one(0, 0, s, 0);
+      drain(300, 1);
+    end
+    enable_ports(4'b0001, 24'd0);
+    check_events(0);
+    check_capture(0);
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] v;
     logic [31:0] junk0;
@@ -2890,6 +3213,8 @@ module xdb_bridge_tb;
     bit          aborted;
 
     base_config(24'd0);
+    if (case_on("held_write"))
+      held_port_write();
 
     // Registers in the APB domain
     reg_read(12'h000, v);
@@ -2954,15 +3279,16 @@ module xdb_bridge_tb;
       wait (fork_done);
 
       // Access in the first cycle after the reset; the slave may add
-      // wait states while its own reset synchronizer clears.
+      // wait states while its own reset synchronizer clears. An access
+      // held open across the whole reset keeps DATA0 and DATA1.
       apb_first_after_reset = 1;
       apb_access(0, 12'h008, 32'd0, v, err, aborted);
       apb_first_after_reset = 0;
-      if (err || aborted || v != 32'd0)
-        fail($sformatf("DATA0 reads %08h after the APB reset", v));
+      if (err || aborted || (reset_held ? v != data0_kept : (v != 32'd0 && !(reset_open && v == data0_kept))))
+        fail($sformatf("DATA0 reads %08h after the APB reset, access open %0d held %0d", v, reset_open, reset_held));
       reg_read(12'h00C, v);
-      if (v != 32'd0)
-        fail($sformatf("DATA1 reads %08h after the APB reset", v));
+      if (reset_held ? v != data1_kept : (v != 32'd0 && !(reset_open && v == data1_kept)))
+        fail($sformatf("DATA1 reads %08h after the APB reset, access open %0d held %0d", v, reset_open, reset_held));
       junk0 = g.rnd();
       junk1 = g.rnd();
       reg_write(12'h008, junk0);
@@ -3019,6 +3345,25 @@ module xdb_bridge_tb;
     reg_read(12'h100, v);
     if (v != 32'd0)
       fail("event counter not cleared by the core reset");
+  endtask
+
+  // Unsupported posted headers on every south edge at one per cycle,
+  // so that a check fails at the edge where the reset acts
+  task automatic unsupported_reset(input int length, input real phase);
+    send_t s;
+    enable_ports(4'hF, 24'd0);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 48; i++) begin
+        s = g.ig_request(p, 0);
+        s.word[159:152] = 8'h30;
+        push_send(p, 0, 0, s);
+      end
+    wait_cycles(24);
+    core_reset_pulse(length, phase);
+    after_core_reset();
+    wait_cycles(20);
+    check_credits_idle();
+    check_all_registers();
   endtask
 
   task automatic test_core_reset();
@@ -3138,6 +3483,9 @@ module xdb_bridge_tb;
       check_credits_idle();
     end
 
+    if (case_on("reset_unsupported"))
+      unsupported_reset(64, 0.3 * clk_half);
+
     // Repeated core resets in mid-traffic
     write_windows(4'hF);
     enable_ports(4'hF, 24'd0);
@@ -3196,6 +3544,8 @@ module xdb_bridge_tb;
       check_capture(2);
       check_capture(0);
     end
+    if (case_on("scan_unsupported"))
+      unsupported_reset(1, 0.3 * clk_half);
     gen_errors = 0;
     scan_mode = 1'b0;
     core_reset_pulse(64, 0.3 * clk_half);
@@ -3702,6 +4052,7 @@ module xdb_bridge_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("only=%s", only_case));
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period))
@@ -3788,7 +4139,7 @@ module xdb_bridge_tb;
     case (test_name)
       "workload":   watchdog = 60000;
       "errors":     watchdog = 60000;
-      "tags":       watchdog = 90000;
+      "tags":       watchdog = 120000;
       "tables":     watchdog = 60000;
       "apb_reset":  watchdog = 60000;
       "core_reset": watchdog = 110000;
