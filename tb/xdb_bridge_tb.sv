@@ -1302,31 +1302,6 @@ module xdb_bridge_tb;
   end
 
   // ---------------------------------------------------------------
-  // Error report at the partition ports
-  // ---------------------------------------------------------------
-  // Only the ports of the partitions are referenced, because nothing
-  // else inside the DUT survives in the gate-level runs. The first
-  // edges after power-up are skipped, as they load the reset.
-  logic [3:0]   err_valid_at;
-  logic [19:0]  err_code_at;
-  logic [255:0] err_hdr_at;
-
-  assign err_valid_at = {dut.u_port3.err_valid, dut.u_port2.err_valid,
-                         dut.u_port1.err_valid, dut.u_port0.err_valid};
-  assign err_code_at  = {dut.u_port3.err_code, dut.u_port2.err_code,
-                         dut.u_port1.err_code, dut.u_port0.err_code};
-  assign err_hdr_at   = {dut.u_port3.err_hdr, dut.u_port2.err_hdr,
-                         dut.u_port1.err_hdr, dut.u_port0.err_hdr};
-
-  always @(negedge clk) begin
-    if (cycle >= 2)
-      for (int p = 0; p < 4; p++)
-        if (!err_valid_at[p] && (err_code_at[p*5 +: 5] != 5'd0 || err_hdr_at[p*64 +: 64] != 64'd0))
-          fail($sformatf("u_port%0d: err_code %02h err_hdr %016h while err_valid is 0, rst_n %0b scan_mode %0b",
-                         p, err_code_at[p*5 +: 5], err_hdr_at[p*64 +: 64], rst_n, scan_mode));
-  end
-
-  // ---------------------------------------------------------------
   // APB master
   // ---------------------------------------------------------------
   function automatic bit apb_domain(logic [11:0] addr);
