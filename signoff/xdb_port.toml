@@ -117,3 +117,14 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["scan"]
 reason = "scan_mode bypasses the reset synchronizer so that the tester drives reset directly"
+
+# ---------------------------------------------------------------------------
+# Partition bench
+# ---------------------------------------------------------------------------
+
+# The error report's outputs reach no pin of the top, so their rule for
+# err_valid 0 is checked on the partition alone
+[[extra_bench]]
+top      = "xdb_port_tb"
+files    = ["tb/xdb_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
