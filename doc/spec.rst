@@ -594,6 +594,8 @@ M7.
    die                                  377.9 x 243.5 um
    ===================================  ================
 
+The spine column is sized at 52%, but never wider than the top's outline
+goal of 96,882 um2 allows, and the spine's cells may then fill it up to 55%.
 The channels hold the H-tree's tap buffers and the hold buffers of the
 spine-to-partition paths. Partition origins lie on a 0.144 um grid, and the
 spine's centre line 0.009 um past a multiple of 0.072 um, so that the pins of

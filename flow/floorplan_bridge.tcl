@@ -60,7 +60,24 @@ set port0_x    [on_grid [expr {$margin + $edge_band}] 0.144 0]
 set port1_x    [on_grid [expr {$port0_x + $port_width + $channel}] 0.144 0]
 set spine_left [expr {$port1_x + $port_width + $channel}]
 set centre     [on_grid [expr {$spine_left + $spine_width / 2}] 0.072 0.009]
+
+set core_height [expr {ceil(($port_height + 2 * $edge_band) / $row_height) * $row_height}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+# Outline goal of the top. Where the column at 52% would pass it, the
+# column narrows to the widest that keeps within it, and the spine's cells
+# may then fill it up to 55%.
+set outline_goal    96882.0
+set utilization_max 0.55
+set centre_max [expr {floor(($outline_goal / $die_height / 2 - 0.009) / 0.072 + 1e-6) * 0.072 + 0.009}]
+if {$centre > $centre_max} {
+  set centre $centre_max
+}
 set spine_right [expr {2 * $centre - $spine_left}]
+set spine_fill  [expr {$spine_area / ($spine_right - $spine_left) / $port_height}]
+if {$spine_fill > $utilization_max} {
+  error "the spine's cells fill [format %.1f [expr {100 * $spine_fill}]]% of the column that the outline goal allows"
+}
 set positions [list \
   $port0_x R0 \
   $port1_x R0 \
@@ -68,12 +85,10 @@ set positions [list \
   [expr {2 * $centre - $port0_x - $port_width}] MY]
 
 set die_width   [expr {2 * $centre}]
-set core_height [expr {ceil(($port_height + 2 * $edge_band) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $margin}]
 set core_width  [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
 
 puts "outline: spine cells       [format %9.1f $spine_area] um2"
-puts "outline: spine column      [format %.3f [expr {$spine_right - $spine_left}]] um wide, at least [format %.3f $spine_width] for [expr {int($utilization * 100)}]% over [format %.3f $port_height] um"
+puts "outline: spine column      [format %.3f [expr {$spine_right - $spine_left}]] um wide, [format %.3f $spine_width] for [expr {int($utilization * 100)}]% over [format %.3f $port_height] um, filled to [format %.1f [expr {100 * $spine_fill}]]%"
 puts "outline: partition         [format %.3f $port_width] x [format %.3f $port_height] um"
 puts "outline: channels          [format %.3f $channel] um or a little more, edge bands [format %.3f $edge_band] um"
 puts "outline: die               [format %.3f $die_width] x [format %.3f $die_height] um"
