@@ -47,6 +47,23 @@ set role [dict get {SS slow TT typical FF fast} $corner]
 file mkdir $out/views
 write_timing_model -library_name xdb_port_$role -cell_name xdb_port $out/views/xdb_port_$role.lib
 
+# The view's setup and hold constraints are scalars for the ideal input
+# slews of this session, so a slow net at the top would go unseen. A limit
+# on every input lets the top's repair and sign-off hold the slews there.
+set input_slew_limit 80
+set handle [open $out/views/xdb_port_$role.lib]
+set view [read $handle]
+close $handle
+set inputs [regsub -all {\n(\s*)direction : input;} $view \
+  "\n\\1direction : input;\n\\1max_transition : $input_slew_limit;" view]
+if {$inputs == 0} {
+  error "no input pin in the view to limit"
+}
+set handle [open $out/views/xdb_port_$role.lib w]
+puts -nonewline $handle $view
+close $handle
+puts "view: max_transition $input_slew_limit ps on $inputs inputs"
+
 # Register clock arrivals from the clk pin, to which the top balances
 # its spine tree
 set times {}
