@@ -69,7 +69,7 @@ centre and from there over an H-tree on M6 and M7 to a tap at each
 partition's clock pin and at the spine's own taps. Each partition builds
 its own tree below its clock pin, and the spine's tree is balanced to the
 partitions' insertion delay. The figures of the release 1.2 layouts
-(commit 604ef45) are given in the table below (``make clock-report``,
+(commit 9d6bdf5) are given in the table below (``make clock-report``,
 flat run of both levels, ``func``).
 
 .. table:: Core clock inside the block
@@ -77,9 +77,9 @@ flat run of both levels, ``func``).
    ==================================  ========  ========  ========  ========
    Figure                              Limit     SS        TT        FF
    ==================================  ========  ========  ========  ========
-   tap spread                          20 ps     15.7 ps   8.2 ps    4.7 ps
-   skew over all flip-flops            100 ps    72.3 ps   66.0 ps   62.3 ps
-   insertion, pin to any flip-flop     600 ps    515.0 ps  381.3 ps  306.6 ps
+   tap spread                          20 ps     14.9 ps   7.1 ps    3.3 ps
+   skew over all flip-flops            100 ps    61.7 ps   57.8 ps   55.5 ps
+   insertion, pin to any flip-flop     600 ps    490.6 ps  363.8 ps  292.8 ps
    ==================================  ========  ========  ========  ========
 
 The chip's clock tree ends at the block's ``clk`` pin and counts the
@@ -101,8 +101,7 @@ spine taps at SS than it estimates, hence the wider spread at SS. On the
 first release 1.1 run (commit 33d9465), built before the double spacing
 and with a balance at SS only, ``u_port0``'s tap arrived 10 to 13.8 ps
 after the other taps at FF, and that copy's inputs missed their hold
-budget by 5.9 ps; on the release layouts every budget is kept (Partition
-budgets in the specification).
+budget by 5.9 ps (Partition budgets in the specification).
 Both levels must be rebuilt together if the partition's tree changes.
 
 Supplies and IR drop
@@ -114,7 +113,7 @@ chip's grid must land on every strap. Of the 2% static drop allowed on each
 rail inside the block, 1.2% is given to the partition and 0.8% to the top.
 The table below gives the drops of the release 1.0 layouts with ideal
 supplies on the M7 straps; on release 1.2 sign-off gives the partition
-0.61%. The drops of the two levels add, to 1.14% on VDD and
+0.58%. The drops of the two levels add, to 1.14% on VDD and
 0.82% on VSS. The rest of the 2% is the share that the block leaves
 unused, and the chip may count its own grid against it only if the
 chip's budget is held to the same 2%.
@@ -129,15 +128,15 @@ chip's budget is held to the same 2%.
    VSS              0.53%        0.29%        the same
    ===============  ===========  ===========  ==============================
 
-The block draws 216.9 mW at 1.0 GHz on the sign-off workload, four
-partitions of 53.6 mW each included (release 1.2; release 1.1: 217.0 mW).
+The block draws 216.5 mW at 1.0 GHz on the sign-off workload, four
+partitions of 53.5 mW each included (release 1.2; release 1.1: 217.0 mW).
 
 ``make ir-top`` loads each partition at one node and leaves those nodes
 out. ``make ir-flat`` places every cell and grid shape of the four
 partitions into the top, each cell at its sign-off power, so that the
 partitions' current crosses the top's M7 and M6 straps. On the final top
 of release 1.2, with both levels' sign-off power, it gave 0.71% (VDD) and
-0.74% (VSS) at the worst cell, within the 2%, 0.26% and 0.23% at the
+0.74% (VSS) at the worst cell, within the 2%, 0.24% and 0.25% at the
 top's own cells, and 0.42% on both rails at the partitions' M5 straps,
 within the top's 0.8% (release 1.1: 1.10%, 1.14% and 0.92%, over the
 0.8%, before the top grid's second set of M6 straps).
@@ -203,9 +202,12 @@ from the mean clock arrival at the block's registers.
 Inside the block each partition was built to the budgets that the flat run
 of the release 1.0 layouts left it (``make budgets``). They are given with
 the rebuilt figures in the design specification (Partition budgets). On
-the release 1.2 layouts every one is kept, the hold minimum of
-``u_port1``'s ``s_`` and ``n_`` inputs by the least margin (-2.7 ps
-against -5 ps; release 1.1: ``u_port0``'s, -3.3 ps).
+the release 1.2 layouts (commit 9d6bdf5) three are missed: the ``cfg_``
+inputs of ``u_port0`` and ``u_port3`` arrive 831.6 and 800.4 ps after the
+clock against 600 ps, on nets routed along the die's south edge, and the
+``evt_`` outputs of ``u_port1`` and ``u_port2`` see -34.2 and -37.2 ps of
+hold delay outside against -30 ps. The flat run fails at SS on the first
+of these (-119.9 ps), so the top of these layouts is not signed off.
 
 Scan
 ====
@@ -260,11 +262,16 @@ Hand-off views
 ==============
 
 The hand-off carries the views of the bridge, ``xdb_bridge``, and of its
-port partition, ``xdb_port``. They are made from the release 1.2 layouts
-of flow commit 604ef45 (partition SIGNOFF PASS, bridge SIGNOFF OPEN on the
-``ir`` and ``drc`` tool rows, signoff 1.6d). ``make handoff`` writes them
-into ``build/handoff/`` without rebuilding any flow stage, and each file is
-named by its level.
+port partition, ``xdb_port``. ``make handoff`` writes them into
+``build/handoff/`` without rebuilding any flow stage, and each file is
+named by its level. It refuses a level whose sign-off verdict is FAIL.
+
+No hand-off of the release 1.2 layouts (commit 9d6bdf5) stands, because
+the bridge's sign-off fails there (``goals``, the outline). The figures
+below are those of the views made from the layouts of commit 604ef45
+(partition SIGNOFF PASS, bridge SIGNOFF OPEN on the ``ir`` and ``drc``
+tool rows, signoff 1.6d), whose RTL (commit a6a2150) has the three faults
+that commit e8f9e1d mends, so those views must not be integrated.
 
 The views, their tools and their sources are listed in the table below.
 The Liberty roles slow, typical and fast are the SS, TT and FF corners, and

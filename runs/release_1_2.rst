@@ -5,20 +5,17 @@ Release 1.2
 Release 1.2 adds spare-cell clusters to both levels for metal-only changes
 (specification, Spare cells), a second set of M6 straps to the top grid
 (specification, Power), and reads the ECO stage's constraints after its
-first extraction. The RTL is that of commit a6a2150, as in release 1.1.
-The bench answers the surviving mutants of release 1.1's extra draws
-(``runs/mutant_survivors.rst``). The changes were judged on scratch builds
-first (``runs/spare_cells.rst``).
+first extraction. The bench answers the surviving mutants of release 1.1's
+extra draws (``runs/mutant_survivors.rst``). The changes were judged on
+scratch builds first (``runs/spare_cells.rst``).
 
-Release 1.2 is the layouts of commit 604ef45, made by the release run
-below (a clean checkout, an empty build folder, ``make signoff`` ending
-with status 0), with the documents of commit fbc19e9, which records it:
-``xdb_port`` SIGNOFF PASS, ``xdb_bridge`` SIGNOFF OPEN on its two
-``tool:`` rows alone, every own check passing, ``make budgets`` and
-``make handoff`` rebuilt. One target is missed: the top's hold cells
-take 2.02% of its cell area against 2.0%. The first release run, of
-commit ba82095, failed the top's ``slack`` by 0.4 ps, and its layouts
-are not the release.
+Release 1.2 is the layouts of commit 9d6bdf5, whose RTL is that of commit
+e8f9e1d, made by the release run of the mended RTL below, with the
+documents of the commit that records it. e8f9e1d mends three faults of the
+RTL of a6a2150 against rules of the interface specification. The earlier
+release runs, of commits ba82095 and 604ef45, built the RTL of a6a2150,
+and their layouts are not the release. They are kept below because the
+flow changes that they judged stand.
 
 First release run
 =================
@@ -293,8 +290,8 @@ reached 30% of the die after 23 minutes with 281 markers left when the
 trial was stopped, to give its cores to the second release run, so the
 top's trial has no verdict.
 
-Release run (commit 604ef45)
-============================
+Second release run (commit 604ef45)
+===================================
 
 ``make signoff`` was started at 08:48 UTC on 2026-12-27 in a clean
 checkout of commit 604ef45 with an empty build folder. It was stopped at
@@ -530,16 +527,313 @@ die, which costs about as much as the routing stage's. The top's trial
 has no ``frozen`` or ``equiv`` verdict.
 
 
+Release run of the mended RTL (commit 9d6bdf5)
+==============================================
+
+Three faults of the RTL of a6a2150 broke rules of the interface
+specification. Commit e8f9e1d mends them:
+
+* A completion whose tag-table read (edge 3) met the table write of its
+  tag was checked with the new request's live bit against the previous
+  request's entry, so a duplicate final completion left restored with the
+  previous request's IDs and cleared the new request's live bit. A flop
+  registered with the read now marks a write of the same tag, and the
+  check then takes the live bit as it stood before the write, in both
+  lookups (specification, Completion check).
+* An APB reset cleared DATA0 and DATA1, so a TABLE write held open across
+  it ran again with zeros. They are now cleared only in cycles in which
+  ``apb_psel`` is 0 (specification, APB reset).
+* ``err_code`` and ``err_hdr`` loaded the check results at the reset edge
+  while ``err_valid`` cleared. They now clear with it.
+
+Each has a test that failed on the RTL of c50e38a (that of a6a2150) and
+passes on e8f9e1d:
+
+.. table:: Tests of the three mends
+
+   ==========================================  =============================================
+   Test                                        On the RTL of c50e38a
+   ==========================================  =============================================
+   ``tags``: ``dup_ingress``, ``dup_egress``   BENCH FAIL cycle 50804, the copy forwarded
+                                               with the previous request's IDs
+   ``apb_reset``: ``held_port_write``          BENCH FAIL cycle 4838, port 0 left at domain 0
+   ``apb_reset``: loop, access held            BENCH FAIL cycle 6535, DATA0 reads 0
+   ``xdb_port_tb`` (partition bench)           BENCH FAIL cycle 207, ``err_code`` 01 with
+                                               ``err_valid`` 0, at the first reset in both
+                                               modes
+   ==========================================  =============================================
+
+The error report reaches no pin of the top, so its rule is checked by a
+bench of the partition alone, which the partition's sign-off runs as an
+extra bench (seeds 1 and 2).
+
+How it ran
+----------
+
+``make finish-port abstract-port pictures-port`` was started at 01:22
+UTC on 2026-12-28 in a clean checkout of e8f9e1d with an empty build
+folder, on a new machine of the same kind, and ``make finish-bridge
+pictures-bridge`` at 01:59 in the same checkout. The bench was finished
+while the layouts were built, and the checkout was moved to 9d6bdf5
+before the partition's recorded sign-off. The changes from e8f9e1d to
+9d6bdf5 are the bench, the partition bench, its entry in
+``signoff/xdb_port.toml`` and the documents, so no stage was redone
+(each stage's stamp holds the hash of its inputs).
+
+The partition's sign-off was run by hand with the command and key of
+``make signoff``, beside the top's routing and ECO stages, and ``make
+signoff`` then found its key, redid no stage, and ran the top's sign-off
+and the own checks. Three partition sign-off runs before it were
+stopped: one of e8f9e1d at 01:59 into a folder of its own (it passed
+every check that it reached), one of c72c083 at 02:48, whose ``design``
+check failed because the bench then referred to the partitions' ports
+(``bench/inside``), and one of 314f6ec at 02:55, stopped to add the
+partition bench.
+
+.. table:: Stage times of the release run (s)
+
+   ==================  ===============  ================
+   Stage               ``xdb_port``     ``xdb_bridge``
+   ==================  ===============  ================
+   synthesis           54               18
+   floorplan           8                6
+   power grid          43               51
+   placement           229              238
+   mirror              2                2
+   clock tree          124              850
+   mirror              3                --
+   routing             1,292            3,005
+   ECO                 142 (no repair)  2,272 (repair)
+   finish              33               36
+   views (SS/TT/FF)    71 / 78 / 87     --
+   sign-off            4,206            4,107
+   ==================  ===============  ================
+
+Partition
+---------
+
+The ECO stage read the routed partition at +12.4 ps setup and +7.0 ps
+hold (FF), within its aims of 4.6 and 3.3 ps, and copied it. The
+partition's sign-off (``signoff`` 1.6d, ``-j 8``, with ``--record``)
+ended::
+
+   SIGNOFF PASS xdb_port: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+.. table:: Partition, release 1.1 against this run
+
+   ==========================  ==============  ==============
+   Figure                      Release 1.1     9d6bdf5
+   ==========================  ==============  ==============
+   setup at SS                 +17.2 ps        +12.4 ps
+   hold at SS / FF             +26.4 / +6.0    +17.5 / +7.0
+   power                       53.60 mW        53.48 mW
+   static drop                 0.57%           0.58%
+   standard cell area          9,074.4 um2     9,261.5 um2
+   wire length                 416,176 um      420,658 um
+   mutants, all / control      30/30, 20/20    30/30, 20/20
+   lines / branches covered    --              99.7% / 99.4%
+   ==========================  ==============  ==============
+
+The worst setup path at SS is ``u_ig_front.u_tag_alloc.pending[1]`` to
+``ig_notice_tag[6]``, as in the runs of a6a2150's RTL, and the least hold
+is +7.0 ps at FF, into ``u_eg_tagtab``'s read enable. The power is 0.2%
+below release 1.1's.
+
+``make spare-trial-port`` (four threads, beside the top's sign-off)
+split ``u_eg_lookup.s4_desc[29]`` (driver ``_53179_/Y``, one load)
+through ``spare_054_invx1_0`` and ``spare_054_invx1_1``, in one session
+of 820 s, with 0 markers, and passed ``equiv``, ``frozen`` (0 changes of
+placement, base layers, pins, outline and logic), ``lvs``, ``routing``
+and ``drc``.
+
+Top
+---
+
+The tree stage placed 1,022 hold cells (74.5 um2, 2.45% of the stage's
+cell area), against 836 BUFx2 (2.03%) in the second release run and 560
+(1.37%) on that run's placed top with the same cells freed. Which paths
+took them was not examined. The routing stage ended with 0 markers. The
+ECO stage read the routed top at -56.2 ps setup at SS and +2.0 / +3.5 ps
+hold (SS / FF), repaired 14 cells (seven slew buffers, four resized
+cells, one load split and two hold buffers), routed 26,392 nets again
+and read::
+
+   After ECO
+     SS  setup WNS     11.1 ps  TNS        0.0 ps   hold WNS     30.4 ps  TNS        0.0 ps
+     FF  setup WNS    175.8 ps  TNS        0.0 ps   hold WNS     10.6 ps  TNS        0.0 ps
+
+The top's sign-off (``-j 8``, with ``--record``) ended::
+
+   SIGNOFF FAIL xdb_bridge (not signed off): 25 passed; failed: goals;
+   open: ir, drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FAIL  goals   fail die_area_um2: 96917 (at most 96882)
+
+The outline grew by one step of the spine column: the mended RTL gives
+the spine 2,476.6 um2 of cells after the scan swap, 2.4 um2 more than a
+column of 361 sites holds at 52%, so the column grew from 19.494 to
+19.638 um and the die to 386.802 x 250.56 um (96,917 um2), 35 um2 over
+the goal. Commit 50f1a43 narrows the column to the widest that keeps the
+die within the goal, with the spine's cells at most 55% of it. On this
+netlist its floorplan stage gives 386.658 x 250.56 um (96,881 um2), the
+spine filled to 52.1%. A top built with it and with the views' input
+limit of commit a5a2f7e (below) was started at 05:45 UTC in a scratch
+checkout that reuses this run's partition, and had not reached sign-off
+when these records were written.
+
+Apart from ``goals``, the top fails only on its two ``tool:`` rows, tried
+again on this layout::
+
+   OPEN  ir   fail drop/VDD: 2.9206 % (at most 0.8), 20.4 mV at u_port0 (43.344, 125.304)
+              fail drop/VSS: 2.9377 % (at most 0.8), 20.6 mV at u_port0 (43.152, 125.304)
+   OPEN  drc  fail rule/M4.W.3: 1214 of 'M4 vertical width may not be an even
+              integer multiple of its minimum width' (203 of 1,014 windows)
+
+.. table:: Top, release 1.1 against this run
+
+   ==========================  ==============  ==============
+   Figure                      Release 1.1     9d6bdf5
+   ==========================  ==============  ==============
+   setup at SS                 +5.9 ps         +11.1 ps
+   hold at SS / FF             +21.0 / +10.4   +30.4 / +10.6
+   power                       217.0 mW        216.5 mW
+   standard cell area          2,888.5 um2     3,057.5 um2
+   wire length                 230,721 um      252,179 um
+   die                         96,881 um2      96,917 um2
+   M4.W.3 markers (tool row)   1,076           1,214
+   mutants, all / control      --              30/30, 19/20
+   ==========================  ==============  ==============
+
+The mutant draw leaves the control survivor of the earlier runs
+(``rtl/xdb_tag_alloc.sv`` line 189, ``age[i] != 2'd3`` stuck at 1, in
+``u_port2``), which its limits allow.
+
+Own checks
+----------
+
+``make signoff``'s own checks ran on this run's sign-off netlists and
+parasitics after the top's sign-off::
+
+   SCAN PASS: 4 chains shifted 128 bits each after their lengths
+   SCAN PASS: 18 chains shifted 128 bits each after their lengths
+   XSTATE PASS: 689 checks, no control output unknown after reset
+   AREA PASS: xdb_port hold 2.96%, SLVT 0.13%
+   AREA PASS: xdb_bridge hold 2.44%, SLVT 0.06%
+   NESTED PASS: 1214 M4.W.3 markers, all inside the 20 SRAM footprints of the xdb_port instances
+   SPARE PASS: xdb_port 115 clusters, 1.96% of cell area, reach 12.0 um
+   SPARE PASS: xdb_bridge 68 clusters, 3.50% of cell area, reach 18.4 um
+   CLOCK PASS SS: tap spread 14.9 ps, skew 61.7 ps, insertion 490.6 ps
+   CLOCK PASS TT: tap spread 7.1 ps, skew 57.8 ps, insertion 363.8 ps
+   CLOCK PASS FF: tap spread 3.3 ps, skew 55.5 ps, insertion 292.8 ps
+   FLAT FAIL func SS: setup -119.9 ps, top into u_port0
+   FLAT FAIL func SS: setup -83.9 ps, top into u_port3
+   FLAT PASS func TT: setup 65.7 ps, hold 18.7 ps, propagated clocks
+   FLAT PASS func FF: setup 178.4 ps, hold 7.0 ps, propagated clocks
+   FLAT PASS scan SS: setup 5263.8 ps, hold 24.5 ps, propagated clocks
+   FLAT PASS scan TT: setup 5486.4 ps, hold 18.7 ps, propagated clocks
+   FLAT PASS scan FF: setup 5607.8 ps, hold 7.0 ps, propagated clocks
+   FLATIR PASS (every cell 0.71% VDD, 0.74% VSS; top's cells 0.24%, 0.25%;
+               partitions' M5 straps 0.42% on both, within the 0.8% share)
+
+``make signoff`` ended with status 2 at 05:44 UTC, on the top's sign-off
+and on ``flat-timing``. In the same checkout ``make budgets
+BUDGET_LAYOUTS="commit 9d6bdf5"`` rebuilt ``doc/budgets_table.rst`` and
+failed::
+
+   BUDGETS FAIL func setup cfg_ in u_port0: outside delay 831.6 ps against the planned 600.0 ps
+   BUDGETS FAIL func setup cfg_ in u_port3: outside delay 800.4 ps against the planned 600.0 ps
+   BUDGETS FAIL func hold evt_ out u_port1: shortest outside delay -34.2 ps against the planned -30.0 ps
+   BUDGETS FAIL func hold evt_ out u_port2: shortest outside delay -37.2 ps against the planned -30.0 ps
+
+The second release run's top gave the ``cfg_`` inputs of ``u_port0``
+324.9 ps and the ``evt_`` outputs -15.5 and -17.2 ps. ``make handoff``
+wrote every view and then stopped on the top's verdict (``HANDOFF FAIL
+xdb_bridge: sign-off verdict FAIL``), so no hand-off of these layouts
+stands.
+
+Flat timing fails at SS on paths from the spine into ``u_port0`` and
+``u_port3``, which the top's sign-off, timing the partitions by their
+Liberty views, passes at +11.1 ps. The worst is ``cfg_wdata[46]`` to
+``u_port0``'s ``table_write[46]`` (-119.9 ps): ``place1989`` (BUFx5)
+drives the net to all four partitions, and the route runs on M2 and M3
+along the die's south edge band, in the rows south of the partitions,
+instead of over them on M6 and M7. Its SPEF holds three segments of about 2.5
+kOhm each. ``runs/experiments/flat_pin_slew.tcl`` traced the path in a
+flat session of ``func`` at SS::
+
+   place1989/Y (BUFx5)            slew   41.6 ps            649.5 ps
+   u_port0/hold12362/A (HB4xp67)  slew 1153.9 ps  wire 385.6  1035.1 ps
+   u_port0/hold12362/Y            slew   82.6 ps  cell 307.5  1342.6 ps
+   u_port0/hold12003/Y (HB4xp67)  slew   26.5 ps  cell  96.6  1439.3 ps
+
+The slew at the partition's input is 1.15 ns, and the first hold cell
+behind it takes 307.5 ps instead of about 97 ps. The partition's Liberty
+views give every input a scalar setup and hold constraint, written by
+``write_timing_model`` from a session with ideal input slews, and no
+``max_transition``, so neither the top's repair nor sign-off's
+``electrical`` check limits the slew at a partition pin, and the top's
+sign-off does not see the slower cells behind it. 45 nets of the top
+have low-metal runs of more than 5 um in the edge bands. Whether the
+second release run's top had such routes was not examined.
+
+Commit a5a2f7e gives every input of the partition's views a
+``max_transition`` of 80 ps. With that limit added to this run's slow
+view, a timing session of this top reports 332 partition pins over it
+(``cfg_wdata`` 256, ``cfg_index`` 32, ``scan_in`` 16, ``cfg_target`` 16,
+and ``scan_mode``, ``rst_n``, ``scan_en`` and ``cfg_valid``), 48 of them
+over 300 ps, so the top's repair and sign-off's ``electrical`` check now
+see such nets. No top built with it has been routed.
+
+The top's metal-only trial
+--------------------------
+
+``make spare-trial-bridge BRIDGE_ECO_THREADS=6`` ran beside the top's
+sign-off. It split ``_12343_`` (driver ``_29511_/Y``, one load) through
+``spare_011_invx1_0`` and ``spare_011_invx1_1``. The first session's
+detailed routing stopped after 1,991 s with::
+
+   [ERROR DRT-1231] Pin u_spine.counts\[1211\]$_DFF_P_/SE does not have access point
+
+on ``net5538``, which the change does not touch. The make recipe started
+a second session with that net's wires destroyed before the global route
+ended. Its detailed routing ended with 0 markers after 2,448 s, with 256
+nets rerouted and no cell added, removed, resized or moved, and the trial
+configuration then gave::
+
+   PASS  equiv    6 of 6 items passed (1498 outputs, 3149 registers, 1812 macro inputs)
+   PASS  frozen   5 of 5 items passed (placement, base_layers, pins, outline, logic: 0 changes)
+   PASS  routing  6 of 6 items passed
+   PASS  lvs      7 of 7 items passed
+   FAIL  drc      3 of 4 items passed
+         fail rule/M4.W.3: 1214 of 'M4 vertical width may not be an even
+         integer multiple of its minimum width' (203 of 1,014 windows)
+
+The only failure is the M4.W.3 count of the top's own sign-off on the
+same windows (1,214), which stands there as a ``tool:`` row. The row is
+keyed by the top's configuration name, so it did not apply to the trial's
+(``xdb_bridge-spare-trial``), and ``signoff/pending`` now carries the same
+row for the trial. The top's metal-only change is thus ``frozen`` and
+``equiv`` clean and routes in metal alone on this layout, with one retry
+session after a DRT-1231.
+
 Not done
 ========
 
-* The top's hold cells (2.02%) are over the release's aim of 2.0%. The
-  flow of commit 35b8f5e takes HB1xp67 and HB2xp67 for hold repair at the
-  top (1.37% at the tree stage on this run's placed top); no top built
-  with it has been routed or signed off. The row ``hold-cells-top``
-  stands in ``signoff/pending``.
-* The top's metal-only trial has no verdict (see above).
-* The top is not signed off: its ``ir`` and ``drc`` rows stay ``tool:``
-  rows, with ``make ir-flat`` and ``make drc-nested`` standing in.
+* The top of the release run of 9d6bdf5 is not signed off. Its sign-off
+  fails ``goals`` (die 96,917 um2 against 96,882 um2). The floorplan of
+  commit 50f1a43 keeps the die within the goal, but no top built with it
+  had been signed off when these records were written.
+* ``make flat-timing`` fails at SS on that layout (-119.9 ps), and ``make
+  budgets`` on the ``cfg_`` inputs and ``evt_`` hold outputs, on
+  spine-to-partition nets routed along the die's south edge band, which
+  the top's sign-off passes with the partitions' Liberty views. The views'
+  input limit of commit a5a2f7e makes such slews visible to the top's
+  repair and sign-off; no top built with it has been routed.
+* The top's hold cells (2.44%) are over the release's aim of 2.0%, and
+  the row ``hold-cells-top`` stands in ``signoff/pending``.
+* The top's ``ir`` and ``drc`` rows stay ``tool:`` rows, with ``make
+  ir-flat`` and ``make drc-nested`` standing in.
+* No hand-off of the layouts of 9d6bdf5 stands, and the hand-off figures
+  of ``doc/integration.rst`` are those of 604ef45.
 * The reference registers' late and early arrival distances between the
   hand-off views and sign-off's picks were not measured.

@@ -53,4 +53,6 @@ had no sign-off run.
    2026-12-27  xdb_bridge  a6a2150     35b8f5e       HB1/HB2, tree     +3.5     0        +10.0 (FF)  not run   n/a    2,987 um2   ``hold_cells.rst``
    2026-12-27  xdb_port    a6a2150     604ef45       1.2, release      +11.8    0        +5.6 (FF)   0         0      9,263 um2   ``release_1_2.rst``
    2026-12-27  xdb_bridge  a6a2150     604ef45       1.2, release      +14.1    0        +6.9 (SS)   0         1,114  3,011 um2   ``release_1_2.rst``
+   2026-12-28  xdb_port    e8f9e1d     9d6bdf5       1.2, mended RTL   +12.4    0        +7.0 (FF)   0         0      9,262 um2   ``release_1_2.rst``
+   2026-12-28  xdb_bridge  e8f9e1d     9d6bdf5       1.2, mended RTL   +11.1    0        +10.6 (FF)  0         1,214  3,057 um2   ``release_1_2.rst``
    ==========  ==========  ==========  ============  ================  =======  =======  ==========  ========  =====  ==========  =============================

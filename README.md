@@ -9,87 +9,91 @@ the return traffic back. A spine (`xdb_spine`) between the partitions holds the
 APB3 slave, the table-write broadcast, the event counters and the first-error
 capture.
 
-Release 1.2 is the layouts of commit 604ef45 with the documents of commit
-fbc19e9, whose run record is `runs/release_1_2.rst`. Its
-clean-checkout run of `make signoff`, made in two sittings of one checkout
-and build folder (the second redid no finished stage), ended with status
-0, every own check passing, and SIGNOFF PASS for `xdb_port` (27 checks,
-`signoff` 1.6d). The top, `xdb_bridge`, is **not signed off**: its run
-ends SIGNOFF OPEN, with every check passing but `ir` and `drc`, which
-stand as `tool:` rows in `signoff/pending`. Both are faults of the
-sign-off command's handling of a hard partition inside the top (see Open
-items), and an own check stands in for each. Release 1.2 adds spare-cell
-clusters to both levels for metal-only changes (specification, Spare
-cells), a second set of M6 straps to the top grid, which brings the top
-grid's share of the drop at the partitions' M5 straps from 0.92% to 0.42%
-(specification, Power), and an ECO stage that allows for the distance
-between its reference registers and sign-off's. One target of the
-release is missed: the top's hold cells take 2.02% of its cell area
-against the aim of 2.0% (`signoff/pending`, Open items). A first release
-run, of commit ba82095, failed the top's `slack` by 0.4 ps; its layouts
-are not the release (`runs/release_1_2.rst`, First release run).
+Release 1.2 is the layouts of commit 9d6bdf5, whose RTL (commit e8f9e1d)
+mends three faults of the earlier RTL against the interface
+specification: a completion checked at the edge of its tag's table
+write, a TABLE write held open across an APB reset, and `err_code` and
+`err_hdr` at a reset edge. Its run record is the last section of
+`runs/release_1_2.rst`. The run was made in a clean checkout from an
+empty build folder. `xdb_port` is SIGNOFF PASS (27 checks, `signoff`
+1.6d). The top, `xdb_bridge`, is **not signed off**: its run ends
+SIGNOFF FAIL on `goals`, because the mended spine widened the die by one
+step of the spine column to 96,917 um2, 35 um2 over the outline goal,
+and open on its two `tool:` rows, `ir` and `drc` (see Open items). The
+flow of commit 50f1a43 keeps the die at 96,881 um2, but no top built
+with it has been signed off. The own flat timing check fails at SS by
+119.9 ps on spine-to-partition paths that route along the die's south
+edge on M2 and M3, which the top's sign-off, timing the partitions by
+their Liberty views, passes. Release 1.2 adds spare-cell clusters to
+both levels for metal-only changes (specification, Spare cells), a
+second set of M6 straps to the top grid (specification, Power), and an
+ECO stage that allows for the distance between its reference registers
+and sign-off's. The release runs of commits ba82095 and 604ef45 built
+the RTL of a6a2150, and their layouts are not the release
+(`runs/release_1_2.rst`).
 
 Release 1.1 is the layouts of commit bec429f with the documents of commit
 2843dc6, whose run record is `runs/release_1_1.rst` (commit 7685e20).
 Release 1.0 is the layouts of commit 639e09b with the documents of commit
 5e33251 (`runs/release_1_0.rst`).
 
-<img src="runs/pictures/xdb_bridge_route_604ef45.png" width="300" alt="xdb_bridge routed">
+<img src="runs/pictures/xdb_bridge_route_9d6bdf5.png" width="300" alt="xdb_bridge routed">
 
 Top level after detailed routing, before the ECO stage: four partition
 columns, mirrored in pairs about the spine, with the H-tree on M6 and M7
-(release 1.2 run, commit 604ef45). The final pictures of both levels are
-`runs/pictures/xdb_bridge_final_ba82095.png` and
-`runs/pictures/xdb_port_final_ba82095.png`; the release run drew them
-byte for byte the same.
+(release run of commit 9d6bdf5). The final pictures of both levels from
+the same run are `runs/pictures/xdb_bridge_final_9d6bdf5.png` and
+`runs/pictures/xdb_port_final_9d6bdf5.png`.
 
 ## Targets and results
 
 The table compares the statement of work's targets with the clean-checkout
-release 1.2 run (`runs/release_1_2.rst`, `signoff` 1.6d, layouts of commit
-604ef45).
+release run of the mended RTL (`runs/release_1_2.rst`, `signoff` 1.6d,
+layouts of commit 9d6bdf5).
 Slack figures rest on the typical-only SRAM views with a 10% derate, so they
 are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +11.8 ps (release 1.1: +17.2 ps) |
-| Hold at SS and FF, partition | >= 0 | sign-off +22.5 ps at SS, +5.6 ps at FF |
-| Setup and hold, top | >= 0 | sign-off setup +14.1 ps at SS; hold +6.9 ps at SS, +9.2 ps at FF |
-| Setup and hold, flat over both levels | >= 0 | see the flat-run table below |
+| Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +12.4 ps (release 1.1: +17.2 ps) |
+| Hold at SS and FF, partition | >= 0 | sign-off +17.5 ps at SS, +7.0 ps at FF |
+| Setup and hold, top | >= 0 | sign-off setup +11.1 ps at SS; hold +30.4 ps at SS, +10.6 ps at FF (partitions timed by their Liberty views) |
+| Setup and hold, flat over both levels | >= 0 | **missed**: setup -119.9 ps at SS (`make flat-timing`); see the flat-run table below |
 | Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) |
 | Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) |
-| Partition size | estimate about 24,000 cells; corrected plan about 49,000 (trial synthesis at `NUM_WINDOWS` = 4, specification, Structure) | 51,293 logic cells |
-| Spine and top's own logic | estimate about 11,000 cells; corrected plan about 18,000 | 17,144 logic cells |
+| Partition size | estimate about 24,000 cells; corrected plan about 49,000 (trial synthesis at `NUM_WINDOWS` = 4, specification, Structure) | 51,301 logic cells |
+| Spine and top's own logic | estimate about 11,000 cells; corrected plan about 18,000 | 17,107 logic cells |
 | Partition outline | at most 20,035 um2 (goal) | die 82.08 x 244.08 um (20,034 um2), core 81.0 x 243.0 um, 3.00:1, unchanged |
-| Top outline | at most 96,882 um2 (goal) | die 386.658 x 250.56 um (96,881 um2), core 385.56 x 249.48 um, unchanged |
+| Top outline | at most 96,882 um2 (goal) | **missed**: die 386.802 x 250.56 um (96,917 um2), sign-off's `goals` fails; the flow of 50f1a43 gives 386.658 x 250.56 um (96,881 um2) at the floorplan stage |
 | Channels between partitions | <= 10 um | 8.05 to 8.14 um |
-| Tap spread at SS | <= 20 ps | 15.7 ps flat at SS, 4.7 ps at FF (`make clock-report`) |
-| Skew over all flops | <= 100 ps | 72.3 ps flat at SS |
-| Insertion, root to any flop | <= 600 ps | 515.0 ps flat at SS |
-| Power | release 1.2: within 1% of release 1.1's 53.60 and 217.0 mW | partition 53.56 mW, top 216.9 mW (sign-off workload) |
-| Hold buffers | < 10% of cell area; release 1.2 aims at 3.5% (partition) and 2.0% (top) | partition 2.97%; top 2.02%, **over the 2.0% aim** (`make area-report`; release 1.1: 2.99% and 1.57%) |
-| SLVT share | <= 35% of cells | top 0.04%, partition 0.03% (`make area-report`) |
-| Spare cells | about 2% of cell area, every cell within 20 um of a full cluster (specification, Spare cells) | partition 115 clusters, 1.95%, reach 11.7 um; top 68 clusters, 3.56%, reach 18.4 um (`make spare-check`) |
-| Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.61% at sign-off; by `make ir-flat` on the final top every cell 0.71% (VDD) and 0.74% (VSS) at most, the top's own cells 0.26% and 0.23%, and 0.42% on both rails at the partitions' M5 straps, within the top's 0.8% share (sign-off's top figure is a `tool:` row) |
+| Tap spread at SS | <= 20 ps | 14.9 ps flat at SS, 3.3 ps at FF (`make clock-report`) |
+| Skew over all flops | <= 100 ps | 61.7 ps flat at SS |
+| Insertion, root to any flop | <= 600 ps | 490.6 ps flat at SS |
+| Power | release 1.2: within 1% of release 1.1's 53.60 and 217.0 mW | partition 53.48 mW, top 216.5 mW (sign-off workload) |
+| Hold buffers | < 10% of cell area; release 1.2 aims at 3.5% (partition) and 2.0% (top) | partition 2.96%; top 2.44%, **over the 2.0% aim** (`make area-report`; release 1.1: 2.99% and 1.57%) |
+| SLVT share | <= 35% of cells | top 0.06%, partition 0.13% (`make area-report`) |
+| Spare cells | about 2% of cell area, every cell within 20 um of a full cluster (specification, Spare cells) | partition 115 clusters, 1.96%, reach 12.0 um; top 68 clusters, 3.50%, reach 18.4 um (`make spare-check`) |
+| Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.58% at sign-off; by `make ir-flat` on the final top every cell 0.71% (VDD) and 0.74% (VSS) at most, the top's own cells 0.24% and 0.25%, and 0.42% on both rails at the partitions' M5 straps, within the top's 0.8% share (sign-off's top figure is a `tool:` row) |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches (top sign-off, every module) |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 in control; top 30 of 30 and 19 of 20 (control survivor `xdb_tag_alloc.sv` line 189, `age[i] != 2'd3` stuck at 1); the extra draws of release 1.1 repeated with their seeds are in `runs/mutant_survivors.rst` |
-| Partition port budgets | rebuilt budgets within those the partition was built to | kept (`make budgets`): least hold margin 2.3 ps (`s_` and `n_` inputs of `u_port1`, -2.7 ps against -5 ps), least setup margin 20.9 ps (`s_` outputs of `u_port1`) |
+| Partition port budgets | rebuilt budgets within those the partition was built to | **missed** (`make budgets`): `cfg_` inputs of `u_port0` and `u_port3` arrive 831.6 and 800.4 ps after the clock against 600 ps (second release run: 324.9 ps), and the `evt_` outputs of `u_port1` and `u_port2` see a hold delay of -34.2 and -37.2 ps outside against -30 ps |
 
 The flat runs (`make flat-timing`) read both levels' final netlists and
-sign-off's extracted parasitics of the release 1.2 run:
+sign-off's extracted parasitics of the release run of 9d6bdf5:
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | +11.8 ps | +6.9 ps |
-| func | TT | +129.3 ps | +11.5 ps |
-| func | FF | +198.9 ps | +9.2 ps |
-| scan | SS | +5,229.3 ps | +6.9 ps |
-| scan | TT | +5,461.1 ps | +11.5 ps |
-| scan | FF | +5,589.2 ps | +9.2 ps |
+| func | SS | **-119.9 ps** (top into `u_port0`) | +24.5 ps |
+| func | TT | +65.7 ps | +18.7 ps |
+| func | FF | +178.4 ps | +7.0 ps |
+| scan | SS | +5,263.8 ps | +24.5 ps |
+| scan | TT | +5,486.4 ps | +18.7 ps |
+| scan | FF | +5,607.8 ps | +7.0 ps |
 
-RTL freeze: the RTL is frozen at commit a6a2150. Later RTL changes need a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit e8f9e1d, whose three mends of the
+RTL of a6a2150 each come with a test that failed before them
+(`runs/release_1_2.rst`). Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Layout of the repository
 
@@ -156,45 +160,52 @@ committed files.
 ## Open items
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure and
-reason. In release 1.2 (`runs/release_1_2.rst`):
+reason, but for the outline goal, which is not listed because the flow
+of commit 50f1a43 meets it. In release 1.2 (`runs/release_1_2.rst`, release run of the
+mended RTL):
 
-- **Top hold cells.** They take 2.02% of the top's cell area (836 BUFx2,
-  `make area-report`), over the release's aim of 2.0% (release 1.1:
-  1.57%); the tree stage placed all of them. On the release run's placed
-  top, freeing every HB delay cell gave 1.50% but broke setup at SS by
-  22 ps (three HB4xp67 on one read-mux path), and freeing HB1xp67 and
-  HB2xp67 alone gave 1.37% with setup and hold as before
-  (`runs/hold_cells.rst`). The flow takes the second change from commit
-  35b8f5e; no top with it has been routed or signed off.
-- **Metal-only trial of the top.** `make spare-trial-port` passed
-  `frozen`, `equiv`, `routing`, `drc` and `lvs` on the release partition
-  (5 nets rerouted, no cell touched). On the top the trial's detailed
-  routing reruns its passes over the whole die, and on the release top
-  its first attempt stopped after 31 minutes with DRT-1231 (a pin
-  without an access point) on an untouched net. A retry in the same
-  session found twice the markers of the first pass, so the trial now
-  starts a new session for each retry, with such nets' wires destroyed;
-  that form has not run on the top, and the top's trial has no verdict.
-- **Reference register of the ECO stage.** With SS and FF loaded,
-  `at_mean_arrival` picked a register whose late arrival at SS lies
-  5.5 ps after that of sign-off's one-corner pick, so the first release
-  run's ECO read `scan_out[12]` at +5.1 ps and sign-off at -0.4 ps. The
-  ECO stage now adds that distance to its aims (commit 604ef45); the
-  release run's top passes `slack` at +14.1 ps.
-- **Top drop share.** Met on the release top: 0.42% on both rails at the
-  partitions' M5 straps (`make ir-flat`; release 1.1: 0.92%), so the
-  `ir-flat` row is gone from `signoff/pending`. The second M6 set also
-  brought sign-off's single-node figure from 4.36% to 2.93% (VDD) and
-  from 4.00% to 2.94% (VSS); these stay `tool:` rows.
+- **Top outline.** The mended RTL gives the spine 2.4 um2 more cells than
+  its 361-site column holds at 52%, so the floorplan widened the column by
+  one step and the die to 96,917 um2, 35 um2 over the goal, and the top's
+  sign-off fails `goals`. From commit 50f1a43 the column is the widest that
+  keeps the die within the goal, with the spine at most 55% full; on the
+  same netlist its floorplan gives 386.658 x 250.56 um (96,881 um2), the
+  spine at 52.1%. No top with it has been signed off.
+- **Flat timing.** `make flat-timing` fails at SS by 119.9 ps (`u_port0`)
+  and 83.9 ps (`u_port3`) on paths from the spine into the partitions,
+  which the top's sign-off passes at +11.1 ps with the partitions' Liberty
+  views. The worst is `cfg_wdata[46]`, whose net from one BUFx5 to all four
+  partitions runs on M2 and M3 along the die's south edge band instead of
+  over the partitions on M6 and M7; 45 nets of the top have such runs.
+  The slew at `u_port0`'s pin is 1.15 ns, and the first hold cell behind
+  it takes 307.5 ps instead of about 97 ps. The partition's views give
+  each input a scalar constraint from a session with ideal input slews
+  and no `max_transition`, so neither the top's repair nor sign-off's
+  `electrical` check limits that slew. From commit a5a2f7e every input of
+  the views carries a `max_transition` of 80 ps; on this top a timing
+  session with it reports 332 partition pins over the limit. No top built
+  with it has been routed. `make budgets` fails on the same `cfg_` inputs.
+- **Top hold cells.** 2.44% of the top's cell area (`make area-report`),
+  over the release's aim of 2.0%, with HB1xp67 and HB2xp67 freed at the
+  tree stage. The tree stage placed 1,022 hold cells, against 560 on the
+  second release run's placed top with the same cells; which paths took
+  them was not examined. The row `hold-cells-top` stands in
+  `signoff/pending`.
+- **Metal-only trials.** Both levels' trials ran on this run's layouts.
+  The partition's passed `frozen`, `equiv`, `routing`, `drc` and `lvs`
+  (5 nets rerouted, no cell touched). The top's detailed routing stopped
+  with DRT-1231 on an untouched scan-enable net in its first session and
+  routed with 0 markers in the second, with that net's wires destroyed;
+  its verdicts are in `runs/release_1_2.rst`.
 
 Items carried from release 1.1:
 
 - **Setup margin at the top.** Balancing the H-tree taps at SS and FF
   together, which keeps the budgets, spreads the taps to 15.3 ps at SS in
-  release 1.1 and 15.7 ps in release 1.2 (limit 20 ps). In release 1.1
+  release 1.1 and 14.9 ps in release 1.2 (limit 20 ps). In release 1.1
   the top's worst setup path ran between the two spine taps (+5.9 ps);
   in release 1.2 the ECO stage repairs to its widened aim and sign-off
-  reads +14.1 ps.
+  reads +11.1 ps.
 - **Partition power** fell only from 53.66 to 53.60 mW. The SRAMs' fixed
   36.5 mW is most of it, so the recovered hold cells save little power.
 - **Top chains 16 and 17** stay 2,948 and 191 flops long, because chain 17
@@ -208,13 +219,13 @@ Items carried from release 1.1:
   (`xdb_tag_alloc.sv` line 189), which its limits allow.
 
 The `ir` and `drc` rows of the top are those of release 1.0, tried again
-on the release 1.2 layout:
+on the layout of 9d6bdf5:
 
 - **Top, `ir` (`tool:` rows on VDD and VSS).** Sign-off's drop analysis
-  gives each instance one node, so each partition's whole 53.7 mW enters
+  gives each instance one node, so each partition's whole 53.5 mW enters
   at the one point of its M5 pin straps nearest its centre, which reads
-  20.5 mV (2.93%) on VDD and 20.6 mV (2.94%) on VSS there on the release
-  1.2 layout (release 1.1: 4.36% and 4.00%, before the top grid's second
+  20.4 mV (2.92%) on VDD and 20.6 mV (2.94%) on VSS there on the layout
+  of 9d6bdf5 (release 1.1: 4.36% and 4.00%, before the top grid's second
   M6 set). The partition's abstract already gives all 15 M5 straps
   as pin shapes and every M6 strap lands on them, so no change of the
   abstract spreads the load (`runs/closure.rst`). `make ir-flat` stands
@@ -224,8 +235,8 @@ on the release 1.2 layout:
   partitions' M5 straps and the top's cells to 0.8% (`runs/flat_ir.rst`).
   On the release 1.0 run `make ir-top`, which leaves the partitions' nodes
   out, gave 0.57% on VDD and 0.29% on VSS.
-- **Top, `drc` M4.W.3 (`tool:` row).** 1,114 markers (release 1.1:
-  1,076), each the M4
+- **Top, `drc` M4.W.3 (`tool:` row).** 1,214 markers on the layout of
+  9d6bdf5 (release 1.1: 1,076), each the M4
   enclosure of a partition grid via onto an SRAM's M4 supply bar. The SRAMs
   have no layout; the partition's own run takes their empty cells as their
   LEF pins and passes, while the top's leaves them empty inside the
@@ -238,10 +249,11 @@ on the release 1.2 layout:
   partition's 225 windows and 394 of the top's 1,014 together; the
   others were not checked by it. Every M4.W.3 marker of the top's draws
   lies on a partition SRAM.
-- Hold at the top is +6.9 ps at SS and +9.2 ps at FF in release 1.2
-  (release 1.1: +21.0 and +10.4 ps; release 1.0: +5.9 ps at SS), on the
-  spine's `error_words` to `counts` paths. The ECO aims 6.3 ps, and the
-  full reroute after a repair can take part of it back.
+- Hold at the top is +30.4 ps at SS and +10.6 ps at FF on the layout of
+  9d6bdf5 (second release run of 604ef45: +6.9 and +9.2 ps; release 1.1:
+  +21.0 and +10.4 ps), the least at FF on the spine's `counts` scan
+  shift paths. The ECO aims 7.1 ps, and the full reroute after a repair
+  can take part of it back.
 - In release 1.0 the partition's setup margin at SS was +1.5 ps at
   sign-off (release 1.1: +17.2 ps, after an ECO from -7.9 ps). It is built
   to the rebuilt input budgets (500 ps south, 650 ps north), and five
