@@ -816,6 +816,28 @@ row for the trial. The top's metal-only change is thus ``frozen`` and
 ``equiv`` clean and routes in metal alone on this layout, with one retry
 session after a DRT-1231.
 
+Scratch top with the outline and view fixes (commit a5a2f7e)
+------------------------------------------------------------
+
+``make abstract-port finish-bridge pictures-bridge`` was started at 05:45
+UTC in a scratch checkout of a5a2f7e whose build folder holds copies of
+the release run's partition and the top's synthesis. The partition's
+views were written again, each with ``max_transition : 80`` on its 464
+inputs, and the top was built from its floorplan on:
+
+.. table:: Placed top, release run against the scratch top
+
+   ============================================  ====================  ====================
+   Figure                                        9d6bdf5               a5a2f7e
+   ============================================  ====================  ====================
+   die                                           386.802 x 250.56 um   386.658 x 250.56 um
+   slew repair at placement (buffers, nets)      1,081 in 252          1,175 in 320
+   cells after placement                         22,282                22,748
+   worst setup slack at placement (SS, ideal)    +13.9 ps              +14.3 ps
+   ============================================  ====================  ====================
+
+Its routing and sign-off had not ended when these records were written.
+
 Not done
 ========
 
