@@ -20,11 +20,13 @@ empty build folder. `xdb_port` is SIGNOFF PASS (27 checks, `signoff`
 SIGNOFF FAIL on `goals`, because the mended spine widened the die by one
 step of the spine column to 96,917 um2, 35 um2 over the outline goal,
 and open on its two `tool:` rows, `ir` and `drc` (see Open items). The
-flow of commit 50f1a43 keeps the die at 96,881 um2, but no top built
-with it has been signed off. The own flat timing check fails at SS by
-119.9 ps on spine-to-partition paths that route along the die's south
-edge on M2 and M3, which the top's sign-off, timing the partitions by
-their Liberty views, passes. Release 1.2 adds spare-cell clusters to
+flow of commit 50f1a43 keeps the die at 96,881 um2. The own flat timing
+check fails at SS by 119.9 ps on spine-to-partition paths that route
+along the die's south edge on M2 and M3, with slews of up to 1.15 ns at
+the partitions' pins, which the top's sign-off, timing the partitions by
+their Liberty views, passes. From commit a5a2f7e the views limit the
+slew at every partition input. No top built with either change has been
+signed off. Release 1.2 adds spare-cell clusters to
 both levels for metal-only changes (specification, Spare cells), a
 second set of M6 straps to the top grid (specification, Power), and an
 ECO stage that allows for the distance between its reference registers
