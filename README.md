@@ -111,6 +111,7 @@ review or a failing test.
 | `scripts/`, `mk/` | own checks beside sign-off, budgets and hand-off views |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
+| `runs/experiments/` | scripts of one-off experiments, outside the build and CI; the commit that added each, and the run record that cites it where one does, name the layouts it read |
 | `tests/` | own test inputs (`tests/cases/`) and check benches |
 
 ## Tools
