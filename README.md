@@ -253,7 +253,7 @@ on the layout of 9d6bdf5:
   others were not checked by it. Every M4.W.3 marker of the top's draws
   lies on a partition SRAM.
 - Hold at the top is +30.4 ps at SS and +10.6 ps at FF on the layout of
-  9d6bdf5 (second release run of 604ef45: +6.9 and +9.2 ps; release 1.1:
+  9d6bdf5 (second release run, 604ef45: +6.9 and +9.2 ps; release 1.1:
   +21.0 and +10.4 ps), the least at FF on the spine's `counts` scan
   shift paths. The ECO aims 7.1 ps, and the full reroute after a repair
   can take part of it back.
@@ -285,7 +285,7 @@ on the layout of 9d6bdf5:
   ahead is clear, so such a reset cannot show that mutant.
 - The hand-off SDC views name one reference register for each clock,
   picked with the three corners loaded, while sign-off picks one at each
-  corner. On the release 1.2 layouts their mean arrivals differ by at
+  corner. On the layouts of 604ef45 their mean arrivals differ by at
   most 0.43 ps (the bridge's `clk` at FF; release 1.1: 0.38 ps at SS);
   their late and early arrivals, which the port checks count from, were
   not compared (`doc/integration.rst`, Hand-off views).
