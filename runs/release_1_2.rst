@@ -834,9 +834,16 @@ inputs, and the top was built from its floorplan on:
    slew repair at placement (buffers, nets)      1,081 in 252          1,175 in 320
    cells after placement                         22,282                22,748
    worst setup slack at placement (SS, ideal)    +13.9 ps              +14.3 ps
+   SS setup / FF hold after the tree stage       +2.1 / +10.0 ps       +0.9 / +10.0 ps
+   FF hold TNS before the tree stage's repair    -4,971.7 ps           -2,496.6 ps
+   hold cells of the tree stage                  1,022 (2.45%)         580 (1.39%)
    ============================================  ====================  ====================
 
-Its routing and sign-off had not ended when these records were written.
+The tree stage of the scratch top placed 580 hold cells (42.3 um2, 1.39%
+of its cell area), under the release's aim of 2.0%, against 1,022 on the
+release run's top. Which of the two changes brought the drop was not
+separated. Its routing and sign-off had not ended when these records
+were written.
 
 Not done
 ========

@@ -192,8 +192,9 @@ mended RTL):
   over the release's aim of 2.0%, with HB1xp67 and HB2xp67 freed at the
   tree stage. The tree stage placed 1,022 hold cells, against 560 on the
   second release run's placed top with the same cells; which paths took
-  them was not examined. The row `hold-cells-top` stands in
-  `signoff/pending`.
+  them was not examined. A scratch top with the fixes of 50f1a43 and
+  a5a2f7e placed 580 (1.39%) at its tree stage, but has not been routed.
+  The row `hold-cells-top` stands in `signoff/pending`.
 - **Metal-only trials.** Both levels' trials ran on this run's layouts.
   The partition's passed `frozen`, `equiv`, `routing`, `drc` and `lvs`
   (5 nets rerouted, no cell touched). The top's detailed routing stopped
