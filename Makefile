@@ -233,17 +233,19 @@ finish-bridge: $(BRIDGE)/6_final.gds
 
 BRIDGE_VIEWS := $(foreach role,slow fast,$(PORT)/views/xdb_port_$(role).lib)
 BRIDGE_SDC   := constraints/xdb_bridge.sdc constraints/xdb_bridge.func.sdc
+# The partitions' output hold budgets in the top's repair
+BUDGET_ARCS  := flow/budget_arcs.tcl constraints/xdb_port.sdc $(PORT)/views/xdb_port_clock_fast.txt
 
 $(BRIDGE)/stamps/cts.sha: $(BRIDGE)/3_place.odb FORCE
 	$(call hash,$(BRIDGE)/3_place.odb $(BRIDGE_VIEWS) $(PORT)/views/xdb_port_clock_slow.txt \
-	  $(BRIDGE_SDC) flow/cts_bridge.tcl flow/htree_bridge.tcl flow/scan_stitch.tcl)
+	  $(BRIDGE_SDC) flow/cts_bridge.tcl flow/htree_bridge.tcl flow/scan_stitch.tcl $(BUDGET_ARCS))
 
 $(BRIDGE)/4_cts.odb: $(BRIDGE)/stamps/cts.sha
 	$(call run,xdb_bridge,4_cts,$(OPENROAD) flow/cts_bridge.tcl)
 
 # The route stage also draws reports/route.png
 $(BRIDGE)/stamps/route.sha: $(BRIDGE)/4_cts.odb FORCE
-	$(call hash,$(BRIDGE)/4_cts.odb $(BRIDGE_VIEWS) $(BRIDGE_SDC) flow/route_bridge.tcl)
+	$(call hash,$(BRIDGE)/4_cts.odb $(BRIDGE_VIEWS) $(BRIDGE_SDC) flow/route_bridge.tcl $(BUDGET_ARCS))
 
 $(BRIDGE)/5_route.odb: $(BRIDGE)/stamps/route.sha
 	$(call run,xdb_bridge,5_route,THREADS=$(BRIDGE_ROUTE_THREADS) $(OPENROAD) flow/route_bridge.tcl)

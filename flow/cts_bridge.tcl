@@ -84,6 +84,11 @@ set report $out/reports/cts_timing.txt
 close [open $report w]
 timing_summary $report "After the clock trees, before repair"
 
+# Hold repair counts the partitions' outputs as their budgets promise,
+# not as their layouts give them (flow/budget_arcs.tcl)
+source flow/budget_arcs.tcl
+timing_summary $report "With the partitions' output hold budgets"
+
 # ---------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------

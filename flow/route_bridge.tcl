@@ -124,6 +124,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
+# Hold repair counts the partitions' outputs as their budgets promise
+# (flow/budget_arcs.tcl)
+source flow/budget_arcs.tcl
+timing_summary $report "Global route, with the partitions' output hold budgets"
+
 # Long spine wires broke the 320 ps slew limit at SS on 18 pins of the
 # first routed top, so slew and load are repaired on the routed wires
 # ahead of timing.
