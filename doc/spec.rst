@@ -754,6 +754,19 @@ output. Hold on the ``cfg_``, ``evt_`` and ``err_`` paths is fixed at the
 top, in the channels, because the spine and partition boundary registers
 hang from different branches of the clock tree.
 
+The top's timing views give each output's clock-to-output arc as the
+layout has it, which is longer than the budget promises. Hold repair at the
+top would then stop once the layout's arcs meet hold, and leave a path
+that takes more of the output than its budget. So at the top's tree and
+global-route stages, before hold repair, the early arc at FF of every
+partition output is set to what the budget promises. This is the
+partition's mean register clock arrival, midway between early and late,
+less the output's ``-min`` delay (``flow/budget_arcs.tcl``). The timing views
+and sign-off keep the layout's arcs, and inputs are not changed. On the
+tree-stage top of commit a5a2f7e, 40 endpoints behind ``evt_`` and ``err_``
+outputs fell short under these arcs (hold WNS -6.8 ps at FF), and 40 more
+hold cells mended them.
+
 Rebuilt budgets
 ---------------
 
