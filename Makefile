@@ -251,7 +251,7 @@ $(BRIDGE)/5_route.odb: $(BRIDGE)/stamps/route.sha
 	$(call run,xdb_bridge,5_route,THREADS=$(BRIDGE_ROUTE_THREADS) $(OPENROAD) flow/route_bridge.tcl)
 
 $(BRIDGE)/stamps/eco.sha: $(BRIDGE)/5_route.odb FORCE
-	$(call hash,$(BRIDGE)/5_route.odb $(BRIDGE_VIEWS) $(BRIDGE_SDC) flow/eco.tcl)
+	$(call hash,$(BRIDGE)/5_route.odb $(BRIDGE_VIEWS) $(BRIDGE_SDC) flow/eco.tcl $(BUDGET_ARCS))
 
 $(BRIDGE)/5_2_eco.odb: $(BRIDGE)/stamps/eco.sha
 	$(call run,xdb_bridge,5_2_eco,LEVEL=xdb_bridge THREADS=$(BRIDGE_ECO_THREADS) $(OPENROAD) flow/eco.tcl)

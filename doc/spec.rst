@@ -757,8 +757,8 @@ hang from different branches of the clock tree.
 The top's timing views give each output's clock-to-output arc as the
 layout has it, which is longer than the budget promises. Hold repair at the
 top would then stop once the layout's arcs meet hold, and leave a path
-that takes more of the output than its budget. So at the top's tree and
-global-route stages, before hold repair, the early arc at FF of every
+that takes more of the output than its budget. So at the top's tree,
+global-route and ECO stages, before hold repair, the early arc at FF of every
 partition output is set to what the budget promises. This is the
 partition's mean register clock arrival, midway between early and late,
 less the output's ``-min`` delay (``flow/budget_arcs.tcl``). The timing views

@@ -10,12 +10,12 @@
 # make budgets found u_port1's and u_port2's evt_ outputs at -34.2 and
 # -37.2 ps against the planned -30 ps.
 #
-# This file sets each output's early clock-to-output arc at FF to what
-# the partition promises: the mean register clock arrival, midway between
-# early and late, plus the output's hold budget (minus its -min output
-# delay). Hold repair at the top then mends the top's side of every path
-# that leans on more than the budget. Inputs are left as the view gives
-# them.
+# At the top's tree, global-route and ECO stages, this file sets each
+# output's early clock-to-output arc at FF to what the partition
+# promises: the mean register clock arrival, midway between early and
+# late, less the output's -min output delay. Hold repair at the top then
+# mends the top's side of every path that leans on more than the budget.
+# Inputs are left as the view gives them.
 #
 # Needs: the FF scene, the partition instances, and
 # $port_views/xdb_port_clock_fast.txt. Sets budget_arcs (count).

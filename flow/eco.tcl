@@ -83,6 +83,12 @@ extract $out
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
+# The top counts the partitions' outputs at their hold budgets, as at its
+# tree and global-route stages (flow/budget_arcs.tcl)
+if {$level eq "xdb_bridge"} {
+  set port_views build/xdb_port/views
+  source flow/budget_arcs.tcl
+}
 lassign [slack_summary $report "Routed"] ss_setup - ss_hold - ff_setup - ff_hold -
 tee -quiet -append -file $report "report_checks -path_delay max -scenes SS -group_path_count 3 -digits 1"
 tee -quiet -append -file $report "report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1"
