@@ -194,15 +194,74 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [[$inst getMaster] getName]
 }
 
+# Pins over their slew limit on the extracted wires, with the func
+# mode's test constants lifted, since sign-off checks the scan mode too
+proc slew_violators {} {
+  tee -quiet -variable text "report_check_types -max_slew -violators"
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line]
+        || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line - pin]} {
+      error "slew report line not understood: $line"
+    }
+    lappend pins $pin
+  }
+  if {[sta::max_slew_violation_count] > 0 && ![llength $pins]} {
+    error "[sta::max_slew_violation_count] pins over their slew limit, none listed"
+  }
+  return [lsort -unique $pins]
+}
+
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set slow_pins [slew_violators]
 # Slew and capacitance first, with a margin for sign-off's extraction: a
 # spine broadcast net over the four partitions reached 383 ps against
-# 320 ps at SS after routing
+# 320 ps at SS after routing. Case analysis hides the test nets from
+# repair, so the func mode's constants stay lifted while design rules
+# are repaired, as at placement.
 repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $target -repair_tns 100 -max_passes 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
+
+# A net's global route stays as the route stage's congestion iterations
+# left it, unless the repair changes the net. On the top of the
+# release run of 3e7c75a the scan_en net from the spine to u_port0 ran
+# 340 um on M2 and M3 round u_port1 and along the die's south edge
+# for 90 um between its pins, 0.43 ns against 0.32 ns at wire6789/A
+# after sign-off's extraction, and repair_design, which buffers along a
+# Steiner tree, left it as it was. Each pin over its slew limit is
+# taken off its net and put back, so that the incremental global route
+# routes that net again; in a scratch session on that top the new route
+# brought the pin to 12.2 ps by the global route's estimate.
+set rerouted_slew {}
+foreach name $slow_pins {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set term [$block findBTerm $name]
+  } else {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+  }
+  if {$term eq "NULL"} {
+    error "the pin $name over its slew limit is not in the database"
+  }
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    error "the pin $name over its slew limit has no net"
+  }
+  $term disconnect
+  $term connect $net
+  lappend rerouted_slew "$name ([$net getName])"
+}
+set handle [open $report a]
+puts $handle "\nPins over their slew limit before the repair: [llength $slow_pins]; nets given a new global route: [join $rerouted_slew {, }]"
+close $handle
 
 set kept {}
 set changed 0
