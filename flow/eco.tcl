@@ -229,40 +229,6 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_target -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
 
-# A net's global route stays as the route stage's congestion iterations
-# left it, unless the repair changes the net. On the top of the
-# release run of 3e7c75a the scan_en net from the spine to u_port0 ran
-# 340 um on M2 and M3 round u_port1 and along the die's south edge
-# for 90 um between its pins, 0.43 ns against 0.32 ns at wire6789/A
-# after sign-off's extraction, and repair_design, which buffers along a
-# Steiner tree, left it as it was. Each pin over its slew limit is
-# taken off its net and put back, so that the incremental global route
-# routes that net again; in a scratch session on that top the new route
-# brought the pin to 12.2 ps by the global route's estimate.
-set rerouted_slew {}
-foreach name $slow_pins {
-  set slash [string last / $name]
-  if {$slash < 0} {
-    set term [$block findBTerm $name]
-  } else {
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
-  }
-  if {$term eq "NULL"} {
-    error "the pin $name over its slew limit is not in the database"
-  }
-  set net [$term getNet]
-  if {$net eq "NULL"} {
-    error "the pin $name over its slew limit has no net"
-  }
-  $term disconnect
-  $term connect $net
-  lappend rerouted_slew "$name ([$net getName])"
-}
-set handle [open $report a]
-puts $handle "\nPins over their slew limit before the repair: [llength $slow_pins]; nets given a new global route: [join $rerouted_slew {, }]"
-close $handle
-
 set kept {}
 set changed 0
 foreach inst [$block getInsts] {
@@ -281,6 +247,50 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
+
+# The route stage's congestion iterations can leave a net on a long
+# detour, and neither the repair above nor the incremental global route
+# changes the guides of a net that the repair did not change. On the
+# top of the release run of 3e7c75a the scan_en net from the spine to
+# u_port0 ran 340 um on M2 and M3 round u_port1 and along the die's
+# south edge, for 90 um between its pins, 0.43 ns against 0.32 ns at
+# wire6789/A after sign-off's extraction; taking the pin off its net and
+# putting it back left its guides as they were. So each net with a pin
+# over its slew limit on the routed wires loses its guides and is
+# globally routed again on its own, without the other nets' demand,
+# which the detailed routing below resolves. In a scratch session on
+# that top the net took 91 um, straight over u_port1 on M6.
+set slow_nets {}
+foreach name $slow_pins {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set term [$block findBTerm $name]
+  } else {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+  }
+  if {$term eq "NULL"} {
+    error "the pin $name over its slew limit is not in the database"
+  }
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    error "the pin $name over its slew limit has no net"
+  }
+  lappend slow_nets [$net getName]
+}
+set slow_nets [lsort -unique $slow_nets]
+if {[llength $slow_nets]} {
+  foreach name $slow_nets {
+    foreach guide [[$block findNet $name] getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  set_nets_to_route $slow_nets
+  global_route
+}
+set handle [open $report a]
+puts $handle "\nPins over their slew limit on the routed wires: [llength $slow_pins] ([join $slow_pins {, }]); nets routed again on their own: [llength $slow_nets] ([join $slow_nets {, }])"
+close $handle
 
 # Detailed routing keeps no wire whose guide changed under it, so every
 # signal wire is routed again on the repaired global routes. Routing
