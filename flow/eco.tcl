@@ -279,18 +279,6 @@ foreach name $slow_pins {
   lappend slow_nets [$net getName]
 }
 set slow_nets [lsort -unique $slow_nets]
-if {[llength $slow_nets]} {
-  foreach name $slow_nets {
-    foreach guide [[$block findNet $name] getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-  }
-  set_nets_to_route $slow_nets
-  global_route
-}
-set handle [open $report a]
-puts $handle "\nPins over their slew limit on the routed wires: [llength $slow_pins] ([join $slow_pins {, }]); nets routed again on their own: [llength $slow_nets] ([join $slow_nets {, }])"
-close $handle
 
 # Detailed routing keeps no wire whose guide changed under it, so every
 # signal wire is routed again on the repaired global routes. Routing
@@ -309,6 +297,27 @@ set handle [open $report a]
 puts $handle "\nRepair: $changed cells new or resized, $rerouted nets routed again"
 close $handle
 
+# The slow nets are routed again here, after the wires are taken off,
+# because guides written before that loop were gone when detailed
+# routing read them, and the net was left without a wire.
+if {[llength $slow_nets]} {
+  foreach name $slow_nets {
+    foreach guide [[$block findNet $name] getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  set_nets_to_route $slow_nets
+  global_route -verbose
+  foreach name $slow_nets {
+    if {![llength [[$block findNet $name] getGuides]]} {
+      error "the global route gave $name no guides"
+    }
+  }
+}
+set handle [open $report a]
+puts $handle "\nPins over their slew limit on the routed wires: [llength $slow_pins] ([join $slow_pins {, }]); nets routed again on their own: [llength $slow_nets] ([join $slow_nets {, }])"
+close $handle
+
 # ---------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------
@@ -317,6 +326,18 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 set markers [detailed_route_num_drvs]
+# Every signal net with two pins or more must have a wire again
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  error "detailed routing left [llength $open_nets] nets without a wire: [lrange $open_nets 0 9]"
+}
 write_db $out/5_2_eco.odb
 
 extract $out
