@@ -68,18 +68,18 @@ Inside the block ``clk`` runs from its pin to a root buffer at the die
 centre and from there over an H-tree on M6 and M7 to a tap at each
 partition's clock pin and at the spine's own taps. Each partition builds
 its own tree below its clock pin, and the spine's tree is balanced to the
-partitions' insertion delay. The figures of the release 1.2 layouts
-(commit 9d6bdf5) are given in the table below (``make clock-report``,
-flat run of both levels, ``func``).
+partitions' insertion delay. The figures of the layouts of commit
+3e7c75a are given in the table below (``make clock-report``, flat run
+of both levels, ``func``).
 
 .. table:: Core clock inside the block
 
    ==================================  ========  ========  ========  ========
    Figure                              Limit     SS        TT        FF
    ==================================  ========  ========  ========  ========
-   tap spread                          20 ps     14.9 ps   7.1 ps    3.3 ps
-   skew over all flip-flops            100 ps    61.7 ps   57.8 ps   55.5 ps
-   insertion, pin to any flip-flop     600 ps    490.6 ps  363.8 ps  292.8 ps
+   tap spread                          20 ps     13.7 ps   6.5 ps    5.1 ps
+   skew over all flip-flops            100 ps    62.2 ps   60.9 ps   60.8 ps
+   insertion, pin to any flip-flop     600 ps    493.7 ps  368.0 ps  298.6 ps
    ==================================  ========  ========  ========  ========
 
 The chip's clock tree ends at the block's ``clk`` pin and counts the
@@ -202,12 +202,11 @@ from the mean clock arrival at the block's registers.
 Inside the block each partition was built to the budgets that the flat run
 of the release 1.0 layouts left it (``make budgets``). They are given with
 the rebuilt figures in the design specification (Partition budgets). On
-the release 1.2 layouts (commit 9d6bdf5) three are missed: the ``cfg_``
-inputs of ``u_port0`` and ``u_port3`` arrive 831.6 and 800.4 ps after the
-clock against 600 ps, on nets routed along the die's south edge, and the
-``evt_`` outputs of ``u_port1`` and ``u_port2`` see -34.2 and -37.2 ps of
-hold delay outside against -30 ps. The flat run fails at SS on the first
-of these (-119.9 ps), so the top of these layouts is not signed off.
+the layouts of commit 3e7c75a every one is kept. On those of commit
+9d6bdf5 the ``cfg_`` inputs of ``u_port0`` and ``u_port3`` arrived 831.6
+and 800.4 ps after the clock against 600 ps, on nets routed along the
+die's south edge, and the ``evt_`` outputs of ``u_port1`` and
+``u_port2`` saw -34.2 and -37.2 ps of hold delay outside against -30 ps.
 
 Scan
 ====
@@ -266,8 +265,10 @@ port partition, ``xdb_port``. ``make handoff`` writes them into
 ``build/handoff/`` without rebuilding any flow stage, and each file is
 named by its level. It refuses a level whose sign-off verdict is FAIL.
 
-No hand-off of the release 1.2 layouts (commit 9d6bdf5) stands, because
-the bridge's sign-off fails there (``goals``, the outline). The figures
+No hand-off of layouts of the mended RTL (commit e8f9e1d) stands,
+because the bridge's sign-off fails on each of them: on the layouts of
+commit 9d6bdf5 on ``goals`` (the outline), and on those of commit
+3e7c75a on ``electrical`` (one pin over its slew limit). The figures
 below are those of the views made from the layouts of commit 604ef45
 (partition SIGNOFF PASS, bridge SIGNOFF OPEN on the ``ir`` and ``drc``
 tool rows, signoff 1.6d), whose RTL (commit a6a2150) has the three faults

@@ -816,12 +816,24 @@ every budget was kept, with least margins of 1.3 ps on the inputs' hold
 minimum (``u_port1``, -3.7 ps against -5 ps) and 18.6 ps on setup (``s_``
 inputs of ``u_port0``, 481.4 ps outside against 500 ps).
 
-The table below gives the budgets rebuilt from the release 1.1 layouts
-(commit bec429f), and every one is kept. The least margins are 1.7 ps
-on the hold minimum of the ``s_`` and ``n_`` inputs of ``u_port0``
-(-3.3 ps against -5 ps; the other copies -2.8 to +0.3 ps) and 20.0 ps
-on setup (``s_`` outputs of ``u_port1``, 430.0 ps outside against
-450 ps).
+The table below gives the budgets rebuilt from the layouts of commit
+3e7c75a (``runs/release_1_2.rst``), and every one is kept. The least
+margins are 2.9 ps on the hold minimum of the ``s_`` and ``n_`` inputs
+of ``u_port3`` (-2.1 ps against -5 ps) and 12.9 ps on setup (``n_``
+inputs of ``u_port0``, 637.1 ps outside against 650 ps). The ``cfg_``
+inputs arrive at most 478.4 ps after the clock (600 ps planned) and the
+``evt_`` and ``err_`` outputs need at most 10.8 ps of hold delay outside
+(-30 ps planned). On the layouts of commit 9d6bdf5 four budgets were
+missed: the ``cfg_`` inputs of ``u_port0`` and ``u_port3`` (831.6 and
+800.4 ps), on nets routed along the die's south edge with slews of up
+to 1.15 ns at the partition pins, and the ``evt_`` outputs of
+``u_port1`` and ``u_port2`` (-34.2 and -37.2 ps). Since then every
+input of the partition's timing views carries a ``max_transition`` of
+80 ps (``flow/abstract.tcl``), which the top's repair and sign-off's
+``electrical`` check hold the partition pins to, and the top's repair
+stages count the output hold budgets (above). On the
+release 1.1 layouts (commit bec429f) every budget was kept, with least
+margins of 1.7 ps on the inputs' hold minimum and 20.0 ps on setup.
 
 The first release 1.1 run (commit 33d9465) did not keep the hold minimum
 of ``u_port0``'s inputs: they arrived at -10.9 ps, because that copy's
