@@ -56,6 +56,24 @@ define run
 	fi
 endef
 
+# $(call eco_again,LEVEL,THREADS): a second ECO pass on the first pass's
+# database when flow/eco.tcl asks for one (build/LEVEL/5_2_eco.again);
+# its result stands whatever it reads, and sign-off judges it
+define eco_again
+	@if [ -f build/$(1)/5_2_eco.again ]; then \
+	  echo "[$(1)] 5_2_eco, second pass: $$(cat build/$(1)/5_2_eco.again)"; \
+	  mv -f build/$(1)/5_2_eco.odb build/$(1)/5_2_eco_pass1.odb; \
+	  start=$$(date +%s); \
+	  if ECO_INPUT=5_2_eco_pass1.odb ECO_PASS=2 LEVEL=$(1) THREADS=$(2) $(OPENROAD) flow/eco.tcl \
+	       > build/$(1)/logs/5_2_eco_pass2.log 2>&1; then \
+	    echo "5_2_eco_pass2 $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtimes.txt; \
+	  else \
+	    rm -f build/$(1)/5_2_eco.odb; tail -20 build/$(1)/logs/5_2_eco_pass2.log; \
+	    echo "[$(1)] 5_2_eco second pass failed, see build/$(1)/logs/5_2_eco_pass2.log"; exit 1; \
+	  fi; \
+	fi
+endef
+
 # ---------------------------------------------------------------
 # Protocol models
 # ---------------------------------------------------------------
@@ -156,6 +174,7 @@ $(PORT)/stamps/eco.sha: $(PORT)/5_route.odb FORCE
 
 $(PORT)/5_2_eco.odb: $(PORT)/stamps/eco.sha
 	$(call run,xdb_port,5_2_eco,LEVEL=xdb_port THREADS=$(PORT_ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
+	$(call eco_again,xdb_port,$(PORT_ROUTE_THREADS))
 
 $(PORT)/stamps/finish.sha: $(PORT)/5_2_eco.odb FORCE
 	$(call hash,$(PORT)/5_2_eco.odb flow/finish_port.tcl flow/gds_prefix.py)
@@ -255,6 +274,7 @@ $(BRIDGE)/stamps/eco.sha: $(BRIDGE)/5_route.odb FORCE
 
 $(BRIDGE)/5_2_eco.odb: $(BRIDGE)/stamps/eco.sha
 	$(call run,xdb_bridge,5_2_eco,LEVEL=xdb_bridge THREADS=$(BRIDGE_ECO_THREADS) $(OPENROAD) flow/eco.tcl)
+	$(call eco_again,xdb_bridge,$(BRIDGE_ECO_THREADS))
 
 # The merged GDS needs the routed partition's own
 $(BRIDGE)/stamps/finish.sha: $(BRIDGE)/5_2_eco.odb FORCE

@@ -5,7 +5,11 @@ set level    $::env(LEVEL)
 set out      build/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $::env(LIB_DIR)
-read_db $out/5_route.odb
+# A second pass reads the first pass's database (Makefile, eco_again)
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb"}]
+set eco_pass  [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+file delete $out/5_2_eco.again
+read_db $out/$eco_input
 set_thread_count $::env(THREADS)
 
 # ---------------------------------------------------------------
@@ -68,10 +72,10 @@ proc slack_summary {report title} {
   return $result
 }
 
-set report $out/reports/eco_timing.txt
+set report $out/reports/[expr {$eco_pass == 1 ? "eco_timing.txt" : "eco_timing_pass$eco_pass.txt"}]
 file mkdir $out/reports
 set handle [open $report w]
-puts $handle "$level ECO, func mode, extracted parasitics"
+puts $handle "$level ECO pass $eco_pass on $eco_input, func mode, extracted parasitics"
 close $handle
 
 # The constraints are read once the wires are extracted, because
@@ -177,7 +181,7 @@ if {$worst_setup >= $target && $worst_hold >= $hold_target && $electrical == 0} 
   set handle [open $report a]
   puts $handle "\nNo repair: worst setup slack $worst_setup ps, worst hold slack $worst_hold ps"
   close $handle
-  file copy -force $out/5_route.odb $out/5_2_eco.odb
+  file copy -force $out/$eco_input $out/5_2_eco.odb
   # The copy keeps the source's date, which make would take as stale
   file mtime $out/5_2_eco.odb [clock seconds]
   exit
@@ -341,8 +345,8 @@ if {[llength $open_nets]} {
 write_db $out/5_2_eco.odb
 
 extract $out
-slack_summary $report "After ECO"
-electrical_summary $report "After ECO"
+lassign [slack_summary $report "After ECO"] ss_setup - ss_hold - ff_setup - ff_hold -
+set electrical [electrical_summary $report "After ECO"]
 tee -quiet -append -file $report "report_checks -path_delay max -scenes SS -group_path_count 3 -digits 1"
 tee -quiet -append -file $report "report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1"
 set handle [open $report a]
@@ -351,4 +355,19 @@ close $handle
 if {$markers > 0} {
   file delete $out/5_2_eco.odb
   error "ECO route left $markers markers"
+}
+
+# The repair is judged on the wires before the full reroute, and the
+# reroute can move paths that the repair did not touch. On the top of
+# 6efd939 it took a scan_out[13] path from +16.6 to -5.3 ps at SS; a
+# second pass of this script on that result, in a scratch session with
+# six threads, read +27.3 ps setup and +8.0 ps hold at FF, with no pin
+# over its limits and 0 markers. So a result with negative slack or a
+# pin over its limits asks the Makefile for one more pass.
+set worst_setup [tcl::mathfunc::min $ss_setup $ff_setup]
+set worst_hold  [tcl::mathfunc::min $ss_hold $ff_hold]
+if {$worst_setup < 0 || $worst_hold < 0 || $electrical > 0} {
+  set handle [open $out/5_2_eco.again w]
+  puts $handle "pass $eco_pass: worst setup $worst_setup ps, worst hold $worst_hold ps, $electrical pins over their limits"
+  close $handle
 }
