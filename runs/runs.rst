@@ -9,7 +9,8 @@ an estimate until sign-off. Placement rows use ideal clocks and placement
 parasitics. Route rows are sign-off figures with extracted parasitics, hold
 at the worst corner with the number of failing endpoints in the record. The
 row "M6 x2, routed" gives the ECO stage's extraction of a routed top that
-had no sign-off run.
+had no sign-off run, and the row "ECO 2nd, scratch" that of a second ECO
+pass in a scratch session.
 
 .. table:: Runs
 
@@ -55,4 +56,8 @@ had no sign-off run.
    2026-12-27  xdb_bridge  a6a2150     604ef45       1.2, release      +14.1    0        +6.9 (SS)   0         1,114  3,011 um2   ``release_1_2.rst``
    2026-12-28  xdb_port    e8f9e1d     9d6bdf5       1.2, mended RTL   +12.4    0        +7.0 (FF)   0         0      9,262 um2   ``release_1_2.rst``
    2026-12-28  xdb_bridge  e8f9e1d     9d6bdf5       1.2, mended RTL   +11.1    0        +10.6 (FF)  0         1,214  3,057 um2   ``release_1_2.rst``
+   2026-12-28  xdb_port    e8f9e1d     3e7c75a       1.2, 3e7c75a      +12.4    0        +7.0 (FF)   0         0      9,262 um2   ``release_1_2.rst``
+   2026-12-28  xdb_bridge  e8f9e1d     3e7c75a       1.2, 3e7c75a      +17.1    0        +9.5 (FF)   0         1,152  3,089 um2   ``release_1_2.rst``
+   2026-12-28  xdb_bridge  e8f9e1d     6efd939       ECO, slew net     -6.1     -6.1     +9.8 (FF)   0         1,152  3,089 um2   ``release_1_2.rst``
+   2026-12-28  xdb_bridge  e8f9e1d     6efd939       ECO 2nd, scratch  +27.3    0        +8.0 (FF)   0         n/a    n/a         ``release_1_2.rst``
    ==========  ==========  ==========  ============  ================  =======  =======  ==========  ========  =====  ==========  =============================

@@ -9,49 +9,64 @@ the return traffic back. A spine (`xdb_spine`) between the partitions holds the
 APB3 slave, the table-write broadcast, the event counters and the first-error
 capture.
 
-Release 1.2 is the layouts of commit 9d6bdf5, whose RTL (commit e8f9e1d)
-mends three faults of the earlier RTL against the interface
-specification: a completion checked at the edge of its tag's table
-write, a TABLE write held open across an APB reset, and `err_code` and
-`err_hdr` at a reset edge. Its run record is the last section of
-`runs/release_1_2.rst`. The run was made in a clean checkout from an
-empty build folder. `xdb_port` is SIGNOFF PASS (27 checks, `signoff`
-1.6d). The top, `xdb_bridge`, is **not signed off**: its run ends
-SIGNOFF FAIL on `goals`, because the mended spine widened the die by one
-step of the spine column to 96,917 um2, 35 um2 over the outline goal,
-and open on its two `tool:` rows, `ir` and `drc` (see Open items). The
-flow of commit 50f1a43 keeps the die at 96,881 um2. The own flat timing
-check fails at SS by 119.9 ps on spine-to-partition paths that route
-along the die's south edge on M2 and M3, with slews of up to 1.15 ns at
-the partitions' pins, which the top's sign-off, timing the partitions by
-their Liberty views, passes. From commit a5a2f7e the views limit the
-slew at every partition input. No top built with either change has been
-signed off. Release 1.2 adds spare-cell clusters to
-both levels for metal-only changes (specification, Spare cells), a
-second set of M6 straps to the top grid (specification, Power), and an
-ECO stage that allows for the distance between its reference registers
-and sign-off's. The release runs of commits ba82095 and 604ef45 built
-the RTL of a6a2150, and their layouts are not the release
-(`runs/release_1_2.rst`).
+Release 1.2 builds the RTL of commit e8f9e1d, which mends three faults
+of the earlier RTL against the interface specification: a completion
+checked at the edge of its tag's table write, a TABLE write held open
+across an APB reset, and `err_code` and `err_hdr` at a reset edge. Its
+top, `xdb_bridge`, is **not signed off** on any layout yet; the runs
+are recorded in the last sections of `runs/release_1_2.rst`:
+
+- **Layouts of commit 3e7c75a** (clean checkout, empty build folder,
+  `signoff` 1.6d). `xdb_port` is SIGNOFF PASS (27 checks). The top ends
+  SIGNOFF FAIL on `electrical` alone, besides its two `tool:` rows (`ir`
+  and `drc`, see Open items): one pin, `wire6789/A` on the `scan_en` net
+  to `u_port0`, has a slew of 0.43 ns against 0.32 ns, because the net
+  runs 340 um round `u_port1` on M2 and M3. Every other check passes,
+  among them `goals` (die 96,881 um2), `slack` (+17.1 ps setup, +9.5 ps
+  hold) and `power` (216.5 mW). Every own check passes on these layouts,
+  flat timing (+12.4 ps at SS) included (the top's scan shift in a run
+  started by hand, which made the one of `make signoff` fail on its
+  busy folder), and `make budgets` keeps every partition budget.
+- **ECO of commit 6efd939** on the same routed top. The net is routed
+  again on its own, 90.7 um on M6, and no pin is over its slew limit,
+  but the full detailed reroute that follows the ECO's repair costs a
+  `scan_out[13]` output path about 22 ps, and the ECO's own extraction
+  reads setup -5.3 ps at SS. The top's sign-off of this layout ends
+  SIGNOFF FAIL on `slack` alone besides its `tool:` rows: that path
+  misses by 6.1 ps, and `electrical` passes. Commit f484d3e gives the
+  ECO stage a second pass when its result misses; one such pass in a
+  scratch session read +27.3 ps setup at SS, but the two-pass stage has
+  not been run through `make`.
+
+The layouts of commit 9d6bdf5 (the first run of the mended RTL) fail the
+top's `goals` (die 96,917 um2) and `make flat-timing` (-119.9 ps at SS);
+the release runs of commits ba82095 and 604ef45 built the RTL of a6a2150.
+Release 1.2 adds spare-cell clusters to both levels for metal-only
+changes (specification, Spare cells), a second set of M6 straps to the
+top grid (specification, Power), a slew limit at every partition input
+of its timing views, the partition output hold budgets at the top's
+repair stages (specification, Partition budgets), and an ECO stage that
+allows for the distance between its reference registers and sign-off's.
 
 Release 1.1 is the layouts of commit bec429f with the documents of commit
 2843dc6, whose run record is `runs/release_1_1.rst` (commit 7685e20).
 Release 1.0 is the layouts of commit 639e09b with the documents of commit
 5e33251 (`runs/release_1_0.rst`).
 
-<img src="runs/pictures/xdb_bridge_route_9d6bdf5.png" width="300" alt="xdb_bridge routed">
+<img src="runs/pictures/xdb_bridge_route_3e7c75a.png" width="300" alt="xdb_bridge routed">
 
 Top level after detailed routing, before the ECO stage: four partition
 columns, mirrored in pairs about the spine, with the H-tree on M6 and M7
-(release run of commit 9d6bdf5). The final pictures of both levels from
-the same run are `runs/pictures/xdb_bridge_final_9d6bdf5.png` and
+(release run of commit 3e7c75a). The final picture of the top from the
+same run is `runs/pictures/xdb_bridge_final_3e7c75a.png`; the partition
+came out byte for byte as in the run of 9d6bdf5, whose final picture is
 `runs/pictures/xdb_port_final_9d6bdf5.png`.
 
 ## Targets and results
 
 The table compares the statement of work's targets with the clean-checkout
-release run of the mended RTL (`runs/release_1_2.rst`, `signoff` 1.6d,
-layouts of commit 9d6bdf5).
+release run of commit 3e7c75a (`runs/release_1_2.rst`, `signoff` 1.6d),
+whose top is not signed off (one pin over its slew limit).
 Slack figures rest on the typical-only SRAM views with a 10% derate, so they
 are estimates.
 
@@ -59,38 +74,38 @@ are estimates.
 |---|---|---|
 | Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +12.4 ps (release 1.1: +17.2 ps) |
 | Hold at SS and FF, partition | >= 0 | sign-off +17.5 ps at SS, +7.0 ps at FF |
-| Setup and hold, top | >= 0 | sign-off setup +11.1 ps at SS; hold +30.4 ps at SS, +10.6 ps at FF (partitions timed by their Liberty views) |
-| Setup and hold, flat over both levels | >= 0 | **missed**: setup -119.9 ps at SS (`make flat-timing`); see the flat-run table below |
+| Setup and hold, top | >= 0 | sign-off setup +17.1 ps at SS; hold +32.9 ps at SS, +10.6 ps at FF in `func`, +9.5 ps at FF in `scan` (partitions timed by their Liberty views); after the ECO of 6efd939 the ECO's extraction reads setup **-5.3 ps** at SS |
+| Setup and hold, flat over both levels | >= 0 | setup +12.4 ps at SS, hold +7.0 ps at FF (`make flat-timing`); see the flat-run table below |
 | Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) |
 | Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) |
 | Partition size | estimate about 24,000 cells; corrected plan about 49,000 (trial synthesis at `NUM_WINDOWS` = 4, specification, Structure) | 51,301 logic cells |
 | Spine and top's own logic | estimate about 11,000 cells; corrected plan about 18,000 | 17,107 logic cells |
 | Partition outline | at most 20,035 um2 (goal) | die 82.08 x 244.08 um (20,034 um2), core 81.0 x 243.0 um, 3.00:1, unchanged |
-| Top outline | at most 96,882 um2 (goal) | **missed**: die 386.802 x 250.56 um (96,917 um2), sign-off's `goals` fails; the flow of 50f1a43 gives 386.658 x 250.56 um (96,881 um2) at the floorplan stage |
+| Top outline | at most 96,882 um2 (goal) | die 386.658 x 250.56 um (96,881 um2), sign-off's `goals` passes (layouts of 9d6bdf5: 96,917 um2) |
 | Channels between partitions | <= 10 um | 8.05 to 8.14 um |
-| Tap spread at SS | <= 20 ps | 14.9 ps flat at SS, 3.3 ps at FF (`make clock-report`) |
-| Skew over all flops | <= 100 ps | 61.7 ps flat at SS |
-| Insertion, root to any flop | <= 600 ps | 490.6 ps flat at SS |
+| Tap spread at SS | <= 20 ps | 13.7 ps flat at SS, 5.1 ps at FF (`make clock-report`) |
+| Skew over all flops | <= 100 ps | 62.2 ps flat at SS |
+| Insertion, root to any flop | <= 600 ps | 493.7 ps flat at SS |
 | Power | release 1.2: within 1% of release 1.1's 53.60 and 217.0 mW | partition 53.48 mW, top 216.5 mW (sign-off workload) |
-| Hold buffers | < 10% of cell area; release 1.2 aims at 3.5% (partition) and 2.0% (top) | partition 2.96%; top 2.44%, **over the 2.0% aim** (`make area-report`; release 1.1: 2.99% and 1.57%) |
-| SLVT share | <= 35% of cells | top 0.06%, partition 0.13% (`make area-report`) |
-| Spare cells | about 2% of cell area, every cell within 20 um of a full cluster (specification, Spare cells) | partition 115 clusters, 1.96%, reach 12.0 um; top 68 clusters, 3.50%, reach 18.4 um (`make spare-check`) |
-| Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.58% at sign-off; by `make ir-flat` on the final top every cell 0.71% (VDD) and 0.74% (VSS) at most, the top's own cells 0.24% and 0.25%, and 0.42% on both rails at the partitions' M5 straps, within the top's 0.8% share (sign-off's top figure is a `tool:` row) |
+| Hold buffers | < 10% of cell area; release 1.2 aims at 3.5% (partition) and 2.0% (top) | partition 2.96%; top 1.95% (`make area-report`; layouts of 9d6bdf5: 2.44%; release 1.1: 2.99% and 1.57%) |
+| SLVT share | <= 35% of cells | top 0.23%, partition 0.13% (`make area-report`) |
+| Spare cells | about 2% of cell area, every cell within 20 um of a full cluster (specification, Spare cells) | partition 115 clusters, 1.96%, reach 12.0 um; top 68 clusters, 3.47%, reach 18.4 um (`make spare-check`) |
+| Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.58% at sign-off; by `make ir-flat` on the final top every cell 0.71% (VDD) and 0.74% (VSS) at most, the top's own cells 0.30% and 0.29%, and 0.42% on both rails at the partitions' M5 straps, within the top's 0.8% share (sign-off's top figure is a `tool:` row) |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches (top sign-off, every module) |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 in control; top 30 of 30 and 19 of 20 (control survivor `xdb_tag_alloc.sv` line 189, `age[i] != 2'd3` stuck at 1); the extra draws of release 1.1 repeated with their seeds are in `runs/mutant_survivors.rst` |
-| Partition port budgets | rebuilt budgets within those the partition was built to | **missed** (`make budgets`): `cfg_` inputs of `u_port0` and `u_port3` arrive 831.6 and 800.4 ps after the clock against 600 ps (second release run: 324.9 ps), and the `evt_` outputs of `u_port1` and `u_port2` see a hold delay of -34.2 and -37.2 ps outside against -30 ps |
+| Partition port budgets | rebuilt budgets within those the partition was built to | kept (`make budgets`): `cfg_` inputs at most 478.4 ps after the clock against 600 ps, least margins 2.9 ps on the inputs' hold minimum and 12.9 ps on setup (layouts of 9d6bdf5: four missed) |
 
 The flat runs (`make flat-timing`) read both levels' final netlists and
-sign-off's extracted parasitics of the release run of 9d6bdf5:
+sign-off's extracted parasitics of the release run of 3e7c75a:
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | **-119.9 ps** (top into `u_port0`) | +24.5 ps |
-| func | TT | +65.7 ps | +18.7 ps |
-| func | FF | +178.4 ps | +7.0 ps |
-| scan | SS | +5,263.8 ps | +24.5 ps |
-| scan | TT | +5,486.4 ps | +18.7 ps |
-| scan | FF | +5,607.8 ps | +7.0 ps |
+| func | SS | +12.4 ps | +24.5 ps |
+| func | TT | +128.1 ps | +18.0 ps |
+| func | FF | +194.4 ps | +7.0 ps |
+| scan | SS | +5,271.2 ps | +24.5 ps |
+| scan | TT | +5,485.2 ps | +18.0 ps |
+| scan | FF | +5,604.4 ps | +7.0 ps |
 
 RTL freeze: the RTL is frozen at commit e8f9e1d, whose three mends of the
 RTL of a6a2150 each come with a test that failed before them
@@ -148,7 +163,7 @@ targets:
 | `make ir-flat` | drop of the top with every cell and grid shape of the four partition copies placed into it, at sign-off's instance powers, which stands in for sign-off's `ir` at the top (see Open items) |
 | `make ir-top` | drop of the top's own grid with each partition loaded at one node |
 | `make drc-nested` | the top's M4.W.3 markers against the partitions' SRAM footprints, which stands in for sign-off's `drc` at the top (see Open items) |
-| `make eco-port`, `make eco-bridge` | timing, slew and capacitance ECO on the routed database, a copy when nothing needs repair |
+| `make eco-port`, `make eco-bridge` | timing, slew and capacitance ECO on the routed database, a copy when nothing needs repair; each net with a pin over its slew limit is globally routed again on its own before every signal net is routed again |
 | `make test-checks`, `make test-floorplan-check`, `make test-budgets`, `make test-handoff` | each own check on its bad input, expected to fail |
 
 `make ci` holds the partition to its floorplan and scan targets after its
@@ -162,45 +177,42 @@ committed files.
 
 ## Open items
 
-Each miss of a sign-off run stands in `signoff/pending` with its figure and
-reason, but for the outline goal, which is not listed because the flow
-of commit 50f1a43 meets it. In release 1.2 (`runs/release_1_2.rst`, release run of the
-mended RTL):
+Each miss of a sign-off run that is not the project's to mend stands
+in `signoff/pending` with its figure and reason. In release 1.2
+(`runs/release_1_2.rst`):
 
-- **Top outline.** The mended RTL gives the spine 2.4 um2 more cells than
-  its 361-site column holds at 52%, so the floorplan widened the column by
-  one step and the die to 96,917 um2, 35 um2 over the goal, and the top's
-  sign-off fails `goals`. From commit 50f1a43 the column is the widest that
-  keeps the die within the goal, with the spine at most 55% full; on the
-  same netlist its floorplan gives 386.658 x 250.56 um (96,881 um2), the
-  spine at 52.1%. No top with it has been signed off.
-- **Flat timing.** `make flat-timing` fails at SS by 119.9 ps (`u_port0`)
-  and 83.9 ps (`u_port3`) on paths from the spine into the partitions,
-  which the top's sign-off passes at +11.1 ps with the partitions' Liberty
-  views. The worst is `cfg_wdata[46]`, whose net from one BUFx5 to all four
-  partitions runs on M2 and M3 along the die's south edge band instead of
-  over the partitions on M6 and M7; 45 nets of the top have such runs.
-  The slew at `u_port0`'s pin is 1.15 ns, and the first hold cell behind
-  it takes 307.5 ps instead of about 97 ps. The partition's views give
-  each input a scalar constraint from a session with ideal input slews
-  and no `max_transition`, so neither the top's repair nor sign-off's
-  `electrical` check limits that slew. From commit a5a2f7e every input of
-  the views carries a `max_transition` of 80 ps; on this top a timing
-  session with it reports 332 partition pins over the limit. No top built
-  with it has been routed. `make budgets` fails on the same `cfg_` inputs.
-- **Top hold cells.** 2.44% of the top's cell area (`make area-report`),
-  over the release's aim of 2.0%, with HB1xp67 and HB2xp67 freed at the
-  tree stage. The tree stage placed 1,022 hold cells, against 560 on the
-  second release run's placed top with the same cells; which paths took
-  them was not examined. A scratch top with the fixes of 50f1a43 and
-  a5a2f7e placed 580 (1.39%) at its tree stage, but has not been routed.
-  The row `hold-cells-top` stands in `signoff/pending`.
-- **Metal-only trials.** Both levels' trials ran on this run's layouts.
-  The partition's passed `frozen`, `equiv`, `routing`, `drc` and `lvs`
-  (5 nets rerouted, no cell touched). The top's detailed routing stopped
-  with DRT-1231 on an untouched scan-enable net in its first session and
+- **Top, `electrical` on the layouts of 3e7c75a.** `wire6789/A` reads
+  0.4319 ns at SS against 0.32 ns, in both modes and at every corner.
+  The pin is a buffer's input on the `scan_en` net to `u_port0`, whose
+  route runs 340 um on M2 and M3 south along the spine column, west
+  along the die's south edge and north beside `u_port0`, for 90 um
+  between its pins. The route and ECO stages repaired design rules with
+  `scan_en` and `scan_mode` held at 0 by the `func` mode's case
+  analysis, so they did not see the net. From commit eca802a the ECO
+  lifts those constants for its design-rule repair, and from commit
+  6efd939 it routes each net with a pin over its slew limit again on
+  its own (the route stage's repair still runs under the case analysis).
+- **Top, setup after the ECO of 6efd939.** That ECO routed the net on
+  M6 (90.7 um) and left no pin over its slew limit, but its full
+  detailed reroute raised the capacitance of an untouched M3 net in the
+  channel between `u_port2` and `u_port3` from 16.6 to 22.1 fF, and the
+  path from `u_port3`'s `scan_out[1]` to `scan_out[13]` went from
+  +16.6 ps to -5.3 ps at SS by the ECO's extraction. The ECO judges its
+  repair on the wires before that reroute and does not repair again
+  after it; sign-off reads the path at -6.1 ps and fails `slack`. From
+  commit f484d3e a result with negative slack or a pin over its limits
+  gets a second ECO pass on its own database; in a scratch session such
+  a pass read +27.3 ps setup at SS and +8.0 ps hold at FF, with no pin
+  over its limits. That stage has not been run through `make`.
+- **Metal-only trials.** Both levels' trials ran on the layouts of
+  9d6bdf5 and not again. The partition's passed `frozen`, `equiv`,
+  `routing`, `drc` and `lvs`. The top's detailed routing stopped with
+  DRT-1231 on an untouched scan-enable net in its first session and
   routed with 0 markers in the second, with that net's wires destroyed;
   its verdicts are in `runs/release_1_2.rst`.
+- **Hand-off.** No hand-off of layouts of the mended RTL stands, since
+  `make handoff` refuses a level whose verdict is FAIL; the hand-off
+  figures of `doc/integration.rst` are those of 604ef45.
 
 Items carried from release 1.1:
 
@@ -223,13 +235,13 @@ Items carried from release 1.1:
   (`xdb_tag_alloc.sv` line 189), which its limits allow.
 
 The `ir` and `drc` rows of the top are those of release 1.0, tried again
-on the layout of 9d6bdf5:
+on the layouts of 3e7c75a:
 
 - **Top, `ir` (`tool:` rows on VDD and VSS).** Sign-off's drop analysis
   gives each instance one node, so each partition's whole 53.5 mW enters
   at the one point of its M5 pin straps nearest its centre, which reads
-  20.4 mV (2.92%) on VDD and 20.6 mV (2.94%) on VSS there on the layout
-  of 9d6bdf5 (release 1.1: 4.36% and 4.00%, before the top grid's second
+  20.4 mV (2.92%) on VDD and 20.6 mV (2.94%) on VSS there on the layouts
+  of 9d6bdf5 and of 3e7c75a (release 1.1: 4.36% and 4.00%, before the top grid's second
   M6 set). The partition's abstract already gives all 15 M5 straps
   as pin shapes and every M6 strap lands on them, so no change of the
   abstract spreads the load (`runs/closure.rst`). `make ir-flat` stands
@@ -239,8 +251,8 @@ on the layout of 9d6bdf5:
   partitions' M5 straps and the top's cells to 0.8% (`runs/flat_ir.rst`).
   On the release 1.0 run `make ir-top`, which leaves the partitions' nodes
   out, gave 0.57% on VDD and 0.29% on VSS.
-- **Top, `drc` M4.W.3 (`tool:` row).** 1,214 markers on the layout of
-  9d6bdf5 (release 1.1: 1,076), each the M4
+- **Top, `drc` M4.W.3 (`tool:` row).** 1,152 markers on the layouts of
+  3e7c75a (9d6bdf5: 1,214; release 1.1: 1,076), each the M4
   enclosure of a partition grid via onto an SRAM's M4 supply bar. The SRAMs
   have no layout; the partition's own run takes their empty cells as their
   LEF pins and passes, while the top's leaves them empty inside the
@@ -253,11 +265,11 @@ on the layout of 9d6bdf5:
   partition's 225 windows and 394 of the top's 1,014 together; the
   others were not checked by it. Every M4.W.3 marker of the top's draws
   lies on a partition SRAM.
-- Hold at the top is +30.4 ps at SS and +10.6 ps at FF on the layout of
-  9d6bdf5 (second release run, 604ef45: +6.9 and +9.2 ps; release 1.1:
-  +21.0 and +10.4 ps), the least at FF on the spine's `counts` scan
-  shift paths. The ECO aims 7.1 ps, and the full reroute after a repair
-  can take part of it back.
+- Hold at the top is +32.9 ps at SS and +10.6 ps at FF in `func` on the
+  layouts of 3e7c75a, and +9.5 ps at FF in `scan`, from `scan_en` into
+  the spine's scan flops (9d6bdf5: +30.4 and +10.6 ps; release 1.1:
+  +21.0 and +10.4 ps). The ECO aims 6.7 ps there, and the full reroute
+  after a repair can take part of it back.
 - In release 1.0 the partition's setup margin at SS was +1.5 ps at
   sign-off (release 1.1: +17.2 ps, after an ECO from -7.9 ps). It is built
   to the rebuilt input budgets (500 ps south, 650 ps north), and five
