@@ -218,10 +218,11 @@ Items carried from release 1.1:
 
 - **Setup margin at the top.** Balancing the H-tree taps at SS and FF
   together, which keeps the budgets, spreads the taps to 15.3 ps at SS in
-  release 1.1 and 14.9 ps in release 1.2 (limit 20 ps). In release 1.1
-  the top's worst setup path ran between the two spine taps (+5.9 ps);
-  in release 1.2 the ECO stage repairs to its widened aim and sign-off
-  reads +11.1 ps.
+  release 1.1, 14.9 ps on the layouts of 9d6bdf5 and 13.7 ps on those
+  of 3e7c75a (limit 20 ps). In release 1.1 the top's worst setup path
+  ran between the two spine taps (+5.9 ps); on the layouts of 3e7c75a
+  sign-off reads +17.1 ps, on `u_port3`'s `scan_out[1]` to
+  `scan_out[13]`, the path that the ECO of 6efd939 took to -6.1 ps.
 - **Partition power** fell only from 53.66 to 53.60 mW. The SRAMs' fixed
   36.5 mW is most of it, so the recovered hold cells save little power.
 - **Top chains 16 and 17** stay 2,948 and 191 flops long, because chain 17
