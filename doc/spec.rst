@@ -821,8 +821,8 @@ The table below gives the budgets rebuilt from the layouts of commit
 margins are 2.9 ps on the hold minimum of the ``s_`` and ``n_`` inputs
 of ``u_port3`` (-2.1 ps against -5 ps) and 12.9 ps on setup (``n_``
 inputs of ``u_port0``, 637.1 ps outside against 650 ps). The ``cfg_``
-inputs arrive at most 478.4 ps after the clock (600 ps planned) and the
-``evt_`` and ``err_`` outputs need at most 10.8 ps of hold delay outside
+inputs arrive at most 478.4 ps after the clock (600 ps planned), and the
+shortest outside delay of the ``evt_`` and ``err_`` outputs is -10.8 ps
 (-30 ps planned). On the layouts of commit 9d6bdf5 four budgets were
 missed: the ``cfg_`` inputs of ``u_port0`` and ``u_port3`` (831.6 and
 800.4 ps), on nets routed along the die's south edge with slews of up
