@@ -60,4 +60,6 @@ pass in a scratch session.
    2026-12-28  xdb_bridge  e8f9e1d     3e7c75a       1.2, 3e7c75a      +17.1    0        +9.5 (FF)   0         1,152  3,089 um2   ``release_1_2.rst``
    2026-12-28  xdb_bridge  e8f9e1d     6efd939       ECO, slew net     -6.1     -6.1     +9.8 (FF)   0         1,152  3,089 um2   ``release_1_2.rst``
    2026-12-28  xdb_bridge  e8f9e1d     6efd939       ECO 2nd, scratch  +27.3    0        +8.0 (FF)   0         n/a    n/a         ``release_1_2.rst``
+   2026-12-28  xdb_port    e8f9e1d     db12937       1.2, db12937      +12.4    0        +7.0 (FF)   0         0      9,262 um2   ``release_1_2.rst``
+   2026-12-28  xdb_bridge  e8f9e1d     db12937       1.2, ECO 2 pass   +27.3    0        +8.6 (FF)   0         1,152  3,089 um2   ``release_1_2.rst``
    ==========  ==========  ==========  ============  ================  =======  =======  ==========  ========  =====  ==========  =============================
