@@ -69,7 +69,7 @@ centre and from there over an H-tree on M6 and M7 to a tap at each
 partition's clock pin and at the spine's own taps. Each partition builds
 its own tree below its clock pin, and the spine's tree is balanced to the
 partitions' insertion delay. The figures of the layouts of commit
-3e7c75a are given in the table below (``make clock-report``, flat run
+db12937 are given in the table below (``make clock-report``, flat run
 of both levels, ``func``).
 
 .. table:: Core clock inside the block
@@ -77,9 +77,9 @@ of both levels, ``func``).
    ==================================  ========  ========  ========  ========
    Figure                              Limit     SS        TT        FF
    ==================================  ========  ========  ========  ========
-   tap spread                          20 ps     13.7 ps   6.5 ps    5.1 ps
-   skew over all flip-flops            100 ps    62.2 ps   60.9 ps   60.8 ps
-   insertion, pin to any flip-flop     600 ps    493.7 ps  368.0 ps  298.6 ps
+   tap spread                          20 ps     13.3 ps   6.1 ps    4.5 ps
+   skew over all flip-flops            100 ps    62.1 ps   61.3 ps   61.1 ps
+   insertion, pin to any flip-flop     600 ps    493.3 ps  368.0 ps  298.4 ps
    ==================================  ========  ========  ========  ========
 
 The chip's clock tree ends at the block's ``clk`` pin and counts the
@@ -135,9 +135,9 @@ partitions of 53.5 mW each included (release 1.2; release 1.1: 217.0 mW).
 out. ``make ir-flat`` places every cell and grid shape of the four
 partitions into the top, each cell at its sign-off power, so that the
 partitions' current crosses the top's M7 and M6 straps. On the final top
-of release 1.2, with both levels' sign-off power, it gave 0.71% (VDD) and
-0.74% (VSS) at the worst cell, within the 2%, 0.24% and 0.25% at the
-top's own cells, and 0.42% on both rails at the partitions' M5 straps,
+of release 1.2 (layouts of commit db12937), with both levels' sign-off
+power, it gave 0.71% (VDD) and 0.74% (VSS) at the worst cell, within the
+2%, 0.30% and 0.29% at the top's own cells, and 0.42% on both rails at the partitions' M5 straps,
 within the top's 0.8% (release 1.1: 1.10%, 1.14% and 0.92%, over the
 0.8%, before the top grid's second set of M6 straps).
 
@@ -202,7 +202,7 @@ from the mean clock arrival at the block's registers.
 Inside the block each partition was built to the budgets that the flat run
 of the release 1.0 layouts left it (``make budgets``). They are given with
 the rebuilt figures in the design specification (Partition budgets). On
-the layouts of commit 3e7c75a every one is kept. On those of commit
+the layouts of commit db12937 every one is kept. On those of commit
 9d6bdf5 the ``cfg_`` inputs of ``u_port0`` and ``u_port3`` arrived 831.6
 and 800.4 ps after the clock against 600 ps, on nets routed along the
 die's south edge, and the ``evt_`` outputs of ``u_port1`` and
@@ -265,14 +265,11 @@ port partition, ``xdb_port``. ``make handoff`` writes them into
 ``build/handoff/`` without rebuilding any flow stage, and each file is
 named by its level. It refuses a level whose sign-off verdict is FAIL.
 
-No hand-off of layouts of the mended RTL (commit e8f9e1d) stands,
-because the bridge's sign-off fails on each of them: on the layouts of
-commit 9d6bdf5 on ``goals`` (the outline), and on those of commit
-3e7c75a on ``electrical`` (one pin over its slew limit). The figures
-below are those of the views made from the layouts of commit 604ef45
-(partition SIGNOFF PASS, bridge SIGNOFF OPEN on the ``ir`` and ``drc``
-tool rows, signoff 1.6d), whose RTL (commit a6a2150) has the three faults
-that commit e8f9e1d mends, so those views must not be integrated.
+The figures below are those of the views of the release 1.2 layouts,
+commit db12937, whose RTL is that of commit e8f9e1d (partition SIGNOFF
+PASS, bridge SIGNOFF OPEN on the ``ir`` and ``drc`` rows that
+``signoff/pending`` lists as faults of the sign-off command, ``signoff``
+1.6d; ``make handoff``: ``HANDOFF PASS: 24 views``).
 
 The views, their tools and their sources are listed in the table below.
 The Liberty roles slow, typical and fast are the SS, TT and FF corners, and
@@ -284,25 +281,25 @@ the modes are ``func`` and ``scan``.
    File                         Level      Made by                          Made from
    ===========================  =========  ===============================  ==========================================
    ``xdb_port.gds``             partition  KLayout in                       ``build/xdb_port/6_final.gds``, signed-off
-                                           ``flow/finish_port.tcl``         layout of 604ef45
+                                           ``flow/finish_port.tcl``         layout of db12937
    ``xdb_bridge.gds``           bridge     KLayout in                       ``build/xdb_bridge/6_final.gds``,
-                                           ``flow/finish_bridge.tcl``,      release layout of 604ef45
+                                           ``flow/finish_bridge.tcl``,      release layout of db12937
                                            partitions merged
    ``xdb_port.lef``             partition  OpenROAD ``write_abstract_lef``  ``build/xdb_port/6_final.odb``, signed-off
-                                           in ``flow/abstract.tcl``         layout of 604ef45
+                                           in ``flow/abstract.tcl``         layout of db12937
    ``xdb_bridge.lef``           bridge     OpenROAD ``write_abstract_lef``  ``build/xdb_bridge/6_final.odb``,
-                                           in ``scripts/handoff_lef.tcl``   release layout of 604ef45
+                                           in ``scripts/handoff_lef.tcl``   release layout of db12937
    ``xdb_port_<role>.lib``      partition  OpenROAD ``write_timing_model``  ``build/xdb_port/6_final.odb`` with the
                                            in ``flow/abstract.tcl``         flow's own extraction, signed-off layout
-                                                                            of 604ef45
+                                                                            of db12937
    ``xdb_bridge_<role>.lib``    bridge     OpenSTA ``write_timing_model``   final netlists and SPEF of both levels,
                                            in                               linked flat, from the sign-off run of
-                                           ``scripts/handoff_liberty.tcl``  604ef45
+                                           ``scripts/handoff_liberty.tcl``  db12937
                                            with ``scripts/flat_load.tcl``
    ``<level>.v``                each       sign-off's export                ``build/signoff/<level>/layout/final.v``,
-                                           (``write_verilog``)              sign-off run of 604ef45
+                                           (``write_verilog``)              sign-off run of db12937
    ``<level>_<corner>.spef``    each       sign-off's extraction            ``build/signoff/<level>/parasitics/``,
-                                           (``extract_parasitics``)         sign-off run of 604ef45
+                                           (``extract_parasitics``)         sign-off run of db12937
    ``<level>.<mode>.sdc``       each       OpenSTA ``write_sdc`` in         ``constraints/<level>.<mode>.sdc`` read on
                                            ``scripts/handoff_sdc.tcl``      the level's final netlist and SPEF, the
                                                                             bridge with the partition's Liberty views
@@ -332,16 +329,16 @@ arcs of ``clk``, and 29 ps to those of ``pclk``.
 Clock-to-output at a 3 fF load, the load of both levels' constraints, is
 given in the table below for the worst output of each clock, as ``make
 handoff`` reports it for the views of the release 1.2 layouts (commit
-604ef45).
+db12937).
 
 .. table:: Clock-to-output of the timing views
 
    ============  =====  =========  ============  =========  ==================
    Level         Clock  SS (ps)    TT (ps)       FF (ps)    Worst output (SS)
    ============  =====  =========  ============  =========  ==================
-   xdb_port      clk    608.4      445.8         356.3      ``scan_out[0]``
-   xdb_bridge    clk    940.1      729.3         606.3      ``scan_out[12]``
-   xdb_bridge    pclk   272.4      192.9         148.6      ``apb_pready``
+   xdb_port      clk    562.8      423.8         347.7      ``scan_out[1]``
+   xdb_bridge    clk    900.8      706.9         593.7      ``scan_out[13]``
+   xdb_bridge    pclk   271.7      195.9         152.8      ``apb_pready``
    ============  =====  =========  ============  =========  ==================
 
 The bridge's abstract has 3,051 signal pins. VDD and VSS are pins of USE
@@ -370,7 +367,7 @@ must read a Liberty in those units first.
 Sign-off loads one corner at a time and picks the reference register at
 each, so at one corner the view's register can sit further from the mean
 arrival than sign-off's pick. The table below gives that offset on the
-release 1.2 layouts (layouts of commit 604ef45, views of its ``make
+release 1.2 layouts (layouts of commit db12937, views of its ``make
 handoff``), measured with ``runs/experiments/handoff_offset.tcl``, one
 session for each level and corner with only that corner's Liberty
 loaded, on the ``func`` views. On the release 1.1 layouts the ``func``
@@ -386,27 +383,29 @@ setup and output hold gain it.
    ==============  =====  ======  ==========  ================  ======  ========
    Level           Clock  Corner  Registers   Sign-off's pick   View's  Offset
    ==============  =====  ======  ==========  ================  ======  ========
-   ``xdb_port``    clk    SS      12,551      323.09            323.15  +0.05
-   ``xdb_port``    clk    TT      12,551      238.19            238.23  +0.04
-   ``xdb_port``    clk    FF      12,551      189.52            189.43  -0.09
-   ``xdb_bridge``  clk    SS      2,952       444.41            444.09  -0.32
-   ``xdb_bridge``  clk    TT      2,952       319.59            319.42  -0.17
-   ``xdb_bridge``  clk    FF      2,952       249.96            249.54  -0.43
-   ``xdb_bridge``  pclk   SS      197         95.78             95.80   +0.02
-   ``xdb_bridge``  pclk   TT      197         69.83             69.83   +0.00
-   ``xdb_bridge``  pclk   FF      197         55.48             55.42   -0.06
+   ``xdb_port``    clk    SS      12,553      299.84            300.00  +0.16
+   ``xdb_port``    clk    TT      12,553      220.89            220.59  -0.31
+   ``xdb_port``    clk    FF      12,553      175.63            175.73  +0.10
+   ``xdb_bridge``  clk    SS      2,952       423.83            424.20  +0.37
+   ``xdb_bridge``  clk    TT      2,952       306.44            306.12  -0.32
+   ``xdb_bridge``  clk    FF      2,952       240.95            240.02  -0.93
+   ``xdb_bridge``  pclk   SS      197         104.76            104.64  -0.11
+   ``xdb_bridge``  pclk   TT      197         76.75             76.75   +0.00
+   ``xdb_bridge``  pclk   FF      197         60.98             60.91   -0.07
    ==============  =====  ======  ==========  ================  ======  ========
 
 The arrivals are the mean of the early and late latency of the rising edge
 at the register's clock pin with the 5% derate, which is what the pick
 ranks. On release 1.1 sign-off's pick equalled the one recorded in each
 of its timing sessions; on release 1.2 the recorded picks were not
-compared. The largest offset, 0.43 ps on the bridge's ``clk`` at FF
-(release 1.1: 0.38 ps at SS), is small against the least port margin
-that ``make budgets`` finds (2.3 ps of hold on ``u_port1``'s inputs), so
-one view serves every corner as far as mean arrivals go. The views name ``u_eg_front.g_class[0].u_queue.g_entry[0].entry[54]``
-in the partition and ``u_spine.counts[934]`` and ``apb_prdata[23]`` in
-the bridge.
+compared. The largest offset, 0.93 ps on the bridge's ``clk`` at FF
+(layouts of 604ef45: 0.43 ps; release 1.1: 0.38 ps at SS), is small
+against the least port margin that ``make budgets`` finds (2.7 ps of
+hold on ``u_port3``'s ``s_`` and ``n_`` inputs), so one view serves
+every corner as far as mean arrivals go. The views name
+``u_ig_front.g_class[0].u_queue.g_entry[2].entry[130]`` in the partition
+and ``u_spine.counts[656]`` and ``u_spine.u_apb_slave.data0[19]`` in the
+bridge.
 
 The offsets compare mean arrivals, which is what the pick ranks. An
 output's setup check counts from the reference register's late arrival
@@ -472,14 +471,15 @@ figure.
 
 * The bridge is not signed off. Its sign-off ends SIGNOFF OPEN on two
   faults of the sign-off command. Its IR analysis loads each partition's
-  whole current at one node (30.5 mV there), and ``make ir-flat`` stands
-  in (above). Its DRC reads the SRAMs inside the
-  partitions as empty cells, which leaves 1,076 M4.W.3 markers on the
-  SRAMs' supply bars, and ``make drc-nested`` stands in.
+  whole current at one node (20.4 mV, 2.92%, on the layouts of
+  db12937), and ``make ir-flat`` stands in (above). Its DRC reads the
+  SRAMs inside the partitions as empty cells, which leaves 1,152 M4.W.3
+  markers on the SRAMs' supply bars, and ``make drc-nested`` stands in.
 * Sign-off's DRC checked a sample of the 10 um windows of each level
   (203 of the bridge's 1,014).
-* The thinnest margins are the partition's setup at SS (+1.5 ps) and the
-  bridge's hold at SS (+5.9 ps). Both rest on typical-only SRAM timing
-  views with a 10% derate, so they are estimates.
+* The thinnest margins at sign-off are the bridge's hold at FF in
+  ``scan`` (+8.6 ps), the partition's hold at FF (+7.0 ps) and its setup
+  at SS (+12.4 ps). They rest on typical-only SRAM timing views with a
+  10% derate, so they are estimates.
 * The SPEF files of the three corners are identical, since the kit has one
   set of extraction rules.

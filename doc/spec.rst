@@ -817,12 +817,12 @@ minimum (``u_port1``, -3.7 ps against -5 ps) and 18.6 ps on setup (``s_``
 inputs of ``u_port0``, 481.4 ps outside against 500 ps).
 
 The table below gives the budgets rebuilt from the layouts of commit
-3e7c75a (``runs/release_1_2.rst``), and every one is kept. The least
-margins are 2.9 ps on the hold minimum of the ``s_`` and ``n_`` inputs
-of ``u_port3`` (-2.1 ps against -5 ps) and 12.9 ps on setup (``n_``
-inputs of ``u_port0``, 637.1 ps outside against 650 ps). The ``cfg_``
-inputs arrive at most 478.4 ps after the clock (600 ps planned), and the
-shortest outside delay of the ``evt_`` and ``err_`` outputs is -10.8 ps
+db12937 (``runs/release_1_2.rst``), and every one is kept. The least
+margins are 2.7 ps on the hold minimum of the ``s_`` and ``n_`` inputs
+of ``u_port3`` (-2.3 ps against -5 ps) and 14.9 ps on setup (``n_``
+inputs of ``u_port0``, 635.1 ps outside against 650 ps). The ``cfg_``
+inputs arrive at most 472.4 ps after the clock (600 ps planned), and the
+shortest outside delay of the ``evt_`` and ``err_`` outputs is -10.7 ps
 (-30 ps planned). On the layouts of commit 9d6bdf5 four budgets were
 missed: the ``cfg_`` inputs of ``u_port0`` and ``u_port3`` (831.6 and
 800.4 ps), on nets routed along the die's south edge with slews of up

@@ -13,34 +13,37 @@ Release 1.2 builds the RTL of commit e8f9e1d, which mends three faults
 of the earlier RTL against the interface specification: a completion
 checked at the edge of its tag's table write, a TABLE write held open
 across an APB reset, and `err_code` and `err_hdr` at a reset edge. Its
-top, `xdb_bridge`, is **not signed off** on any layout yet; the runs
-are recorded in the last sections of `runs/release_1_2.rst`:
+layouts are those of commit db12937 (`runs/release_1_2.rst`, last
+sections; `signoff` 1.6d):
 
-- **Layouts of commit 3e7c75a** (clean checkout, empty build folder,
-  `signoff` 1.6d). `xdb_port` is SIGNOFF PASS (27 checks). The top ends
-  SIGNOFF FAIL on `electrical` alone, besides its two `tool:` rows (`ir`
-  and `drc`, see Open items): one pin, `wire6789/A` on the `scan_en` net
-  to `u_port0`, has a slew of 0.43 ns against 0.32 ns, because the net
-  runs 340 um round `u_port1` on M2 and M3. Every other check passes,
-  among them `goals` (die 96,881 um2), `slack` (+17.1 ps setup, +9.5 ps
-  hold) and `power` (216.5 mW). Every own check passes on these layouts,
-  flat timing (+12.4 ps at SS) included (the top's scan shift in a run
-  started by hand, which made the one of `make signoff` fail on its
-  busy folder), and `make budgets` keeps every partition budget.
-- **ECO of commit 6efd939** on the same routed top. The net is routed
-  again on its own, 90.7 um on M6, and no pin is over its slew limit,
-  but the full detailed reroute that follows the ECO's repair costs a
-  `scan_out[13]` output path about 22 ps, and the ECO's own extraction
-  reads setup -5.3 ps at SS. The top's sign-off of this layout ends
-  SIGNOFF FAIL on `slack` alone besides its `tool:` rows: that path
-  misses by 6.1 ps, and `electrical` passes. Commit f484d3e gives the
-  ECO stage a second pass when its result misses; one such pass in a
-  scratch session read +27.3 ps setup at SS, but the two-pass stage has
-  not been run through `make`.
+- `xdb_port` is **SIGNOFF PASS** (27 checks; setup +12.4 ps at SS, hold
+  +7.0 ps at FF, 53.48 mW).
+- `xdb_bridge` is **SIGNOFF OPEN**, not signed off: 26 checks pass, among
+  them `electrical`, `goals` (die 96,881 um2), `slack` (+27.3 ps setup
+  at SS, +8.6 ps hold at FF) and `power` (216.5 mW). The two open checks
+  are the `tool:` rows `ir` and `drc` (see Open items), where `make
+  ir-flat` and `make drc-nested` stand in and pass.
+- Every own check passes on these layouts (`make signoff`'s list:
+  four-state reset, scan shift of both levels, flat timing, clock,
+  area, spares, ir-flat, drc-nested), `make budgets` keeps every
+  partition budget, and `make handoff` passes (24 views).
 
-The layouts of commit 9d6bdf5 (the first run of the mended RTL) fail the
-top's `goals` (die 96,917 um2) and `make flat-timing` (-119.9 ps at SS);
-the release runs of commits ba82095 and 604ef45 built the RTL of a6a2150.
+The stages up to the top's routing ran in the clean-checkout release
+run of commit 3e7c75a, whose stage inputs equal those of db12937; only
+the ECO stage changed after it. The top's ECO stage routes every signal
+wire again after its repair and, from commit f484d3e, runs a second pass
+on its own result when that result misses timing or a slew or
+capacitance limit, as it did here (-5.0 ps setup after the first pass,
++27.3 ps after the second). The second pass and both sign-offs were run
+with `make`'s commands by hand, after a session stop had ended `make`'s
+run of that pass (`runs/release_1_2.rst`).
+
+Earlier layouts of the mended RTL are not signed off: those of commit
+9d6bdf5 fail the top's `goals` (die 96,917 um2) and `make flat-timing`
+(-119.9 ps at SS), those of 3e7c75a with its one-pass ECO the top's
+`electrical` (a `scan_en` net 340 um long, 0.43 ns of slew against
+0.32 ns), and those of the ECO of 6efd939 the top's `slack` (-6.1 ps at
+SS, lost in the reroute after the repair); the release runs of commits ba82095 and 604ef45 built the RTL of a6a2150.
 Release 1.2 adds spare-cell clusters to both levels for metal-only
 changes (specification, Spare cells), a second set of M6 straps to the
 top grid (specification, Power), a slew limit at every partition input
@@ -57,16 +60,16 @@ Release 1.0 is the layouts of commit 639e09b with the documents of commit
 
 Top level after detailed routing, before the ECO stage: four partition
 columns, mirrored in pairs about the spine, with the H-tree on M6 and M7
-(release run of commit 3e7c75a). The final picture of the top from the
-same run is `runs/pictures/xdb_bridge_final_3e7c75a.png`; the partition
+(release run of commit 3e7c75a). The final picture of the top, after the
+two-pass ECO, is `runs/pictures/xdb_bridge_final_db12937.png`; the partition
 came out byte for byte as in the run of 9d6bdf5, whose final picture is
 `runs/pictures/xdb_port_final_9d6bdf5.png`.
 
 ## Targets and results
 
-The table compares the statement of work's targets with the clean-checkout
-release run of commit 3e7c75a (`runs/release_1_2.rst`, `signoff` 1.6d),
-whose top is not signed off (one pin over its slew limit).
+The table compares the statement of work's targets with the layouts of
+commit db12937 (`runs/release_1_2.rst`, `signoff` 1.6d): partition SIGNOFF
+PASS, top SIGNOFF OPEN on its two `tool:` rows.
 Slack figures rest on the typical-only SRAM views with a 10% derate, so they
 are estimates.
 
@@ -74,7 +77,7 @@ are estimates.
 |---|---|---|
 | Setup at SS, 1.0 GHz, partition | WNS >= 0 | sign-off +12.4 ps (release 1.1: +17.2 ps) |
 | Hold at SS and FF, partition | >= 0 | sign-off +17.5 ps at SS, +7.0 ps at FF |
-| Setup and hold, top | >= 0 | sign-off setup +17.1 ps at SS; hold +32.9 ps at SS, +10.6 ps at FF in `func`, +9.5 ps at FF in `scan` (partitions timed by their Liberty views); after the ECO of 6efd939 the ECO's extraction reads setup **-5.3 ps** at SS |
+| Setup and hold, top | >= 0 | sign-off setup +27.3 ps at SS; hold +32.7 ps at SS, +10.4 ps at FF in `func`, +8.6 ps at FF in `scan` (partitions timed by their Liberty views; layouts of 3e7c75a: +17.1 ps setup, and -6.1 ps after the one-pass ECO of 6efd939) |
 | Setup and hold, flat over both levels | >= 0 | setup +12.4 ps at SS, hold +7.0 ps at FF (`make flat-timing`); see the flat-run table below |
 | Latency, south to north and back | <= 9 cycles | 6 cycles (`FIGURE latency_cycles`) |
 | Throughput per direction per port | 1 header/cycle | 1.0 on all eight streams (`FIGURE headers_per_cycle`) |
@@ -83,29 +86,29 @@ are estimates.
 | Partition outline | at most 20,035 um2 (goal) | die 82.08 x 244.08 um (20,034 um2), core 81.0 x 243.0 um, 3.00:1, unchanged |
 | Top outline | at most 96,882 um2 (goal) | die 386.658 x 250.56 um (96,881 um2), sign-off's `goals` passes (layouts of 9d6bdf5: 96,917 um2) |
 | Channels between partitions | <= 10 um | 8.05 to 8.14 um |
-| Tap spread at SS | <= 20 ps | 13.7 ps flat at SS, 5.1 ps at FF (`make clock-report`) |
-| Skew over all flops | <= 100 ps | 62.2 ps flat at SS |
-| Insertion, root to any flop | <= 600 ps | 493.7 ps flat at SS |
+| Tap spread at SS | <= 20 ps | 13.3 ps flat at SS, 4.5 ps at FF (`make clock-report`) |
+| Skew over all flops | <= 100 ps | 62.1 ps flat at SS |
+| Insertion, root to any flop | <= 600 ps | 493.3 ps flat at SS |
 | Power | release 1.2: within 1% of release 1.1's 53.60 and 217.0 mW | partition 53.48 mW, top 216.5 mW (sign-off workload) |
 | Hold buffers | < 10% of cell area; release 1.2 aims at 3.5% (partition) and 2.0% (top) | partition 2.96%; top 1.95% (`make area-report`; layouts of 9d6bdf5: 2.44%; release 1.1: 2.99% and 1.57%) |
-| SLVT share | <= 35% of cells | top 0.23%, partition 0.13% (`make area-report`) |
+| SLVT share | <= 35% of cells | top 0.26%, partition 0.13% (`make area-report`) |
 | Spare cells | about 2% of cell area, every cell within 20 um of a full cluster (specification, Spare cells) | partition 115 clusters, 1.96%, reach 12.0 um; top 68 clusters, 3.47%, reach 18.4 um (`make spare-check`) |
 | Static IR drop | 1.2% partition, 0.8% top, 2% both | partition 0.58% at sign-off; by `make ir-flat` on the final top every cell 0.71% (VDD) and 0.74% (VSS) at most, the top's own cells 0.30% and 0.29%, and 0.42% on both rails at the partitions' M5 straps, within the top's 0.8% share (sign-off's top figure is a `tool:` row) |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches (top sign-off, every module) |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30 and 20 of 20 in control; top 30 of 30 and 19 of 20 (control survivor `xdb_tag_alloc.sv` line 189, `age[i] != 2'd3` stuck at 1); the extra draws of release 1.1 repeated with their seeds are in `runs/mutant_survivors.rst` |
-| Partition port budgets | rebuilt budgets within those the partition was built to | kept (`make budgets`): `cfg_` inputs at most 478.4 ps after the clock against 600 ps, least margins 2.9 ps on the inputs' hold minimum and 12.9 ps on setup (layouts of 9d6bdf5: four missed) |
+| Partition port budgets | rebuilt budgets within those the partition was built to | kept (`make budgets`): `cfg_` inputs at most 472.4 ps after the clock against 600 ps, least margins 2.7 ps on the inputs' hold minimum and 14.9 ps on setup (layouts of 9d6bdf5: four missed) |
 
 The flat runs (`make flat-timing`) read both levels' final netlists and
-sign-off's extracted parasitics of the release run of 3e7c75a:
+sign-off's extracted parasitics of the layouts of db12937:
 
 | Mode | Corner | Setup WNS | Hold WNS |
 |---|---|---|---|
-| func | SS | +12.4 ps | +24.5 ps |
-| func | TT | +128.1 ps | +18.0 ps |
-| func | FF | +194.4 ps | +7.0 ps |
-| scan | SS | +5,271.2 ps | +24.5 ps |
-| scan | TT | +5,485.2 ps | +18.0 ps |
-| scan | FF | +5,604.4 ps | +7.0 ps |
+| func | SS | +12.4 ps | +26.7 ps |
+| func | TT | +136.7 ps | +17.6 ps |
+| func | FF | +198.2 ps | +7.0 ps |
+| scan | SS | +5,272.1 ps | +26.7 ps |
+| scan | TT | +5,486.9 ps | +17.6 ps |
+| scan | FF | +5,606.6 ps | +7.0 ps |
 
 RTL freeze: the RTL is frozen at commit e8f9e1d, whose three mends of the
 RTL of a6a2150 each come with a test that failed before them
@@ -181,48 +184,43 @@ Each miss of a sign-off run that is not the project's to mend stands
 in `signoff/pending` with its figure and reason. In release 1.2
 (`runs/release_1_2.rst`):
 
-- **Top, `electrical` on the layouts of 3e7c75a.** `wire6789/A` reads
-  0.4319 ns at SS against 0.32 ns, in both modes and at every corner.
-  The pin is a buffer's input on the `scan_en` net to `u_port0`, whose
-  route runs 340 um on M2 and M3 south along the spine column, west
-  along the die's south edge and north beside `u_port0`, for 90 um
-  between its pins. The route and ECO stages repaired design rules with
-  `scan_en` and `scan_mode` held at 0 by the `func` mode's case
-  analysis, so they did not see the net. From commit eca802a the ECO
-  lifts those constants for its design-rule repair, and from commit
-  6efd939 it routes each net with a pin over its slew limit again on
-  its own (the route stage's repair still runs under the case analysis).
-- **Top, setup after the ECO of 6efd939.** That ECO routed the net on
-  M6 (90.7 um) and left no pin over its slew limit, but its full
-  detailed reroute raised the capacitance of an untouched M3 net in the
-  channel between `u_port2` and `u_port3` from 16.6 to 22.1 fF, and the
-  path from `u_port3`'s `scan_out[1]` to `scan_out[13]` went from
-  +16.6 ps to -5.3 ps at SS by the ECO's extraction. The ECO judges its
-  repair on the wires before that reroute and does not repair again
-  after it; sign-off reads the path at -6.1 ps and fails `slack`. From
-  commit f484d3e a result with negative slack or a pin over its limits
-  gets a second ECO pass on its own database; in a scratch session such
-  a pass read +27.3 ps setup at SS and +8.0 ps hold at FF, with no pin
-  over its limits. That stage has not been run through `make`.
-- **Metal-only trials.** Both levels' trials ran on the layouts of
-  9d6bdf5 and not again. The partition's passed `frozen`, `equiv`,
-  `routing`, `drc` and `lvs`. The top's detailed routing stopped with
-  DRT-1231 on an untouched scan-enable net in its first session and
-  routed with 0 markers in the second, with that net's wires destroyed;
-  its verdicts are in `runs/release_1_2.rst`.
-- **Hand-off.** No hand-off of layouts of the mended RTL stands, since
-  `make handoff` refuses a level whose verdict is FAIL; the hand-off
-  figures of `doc/integration.rst` are those of 604ef45.
+- **Top sign-off is OPEN, not PASS.** On the layouts of db12937 the
+  top fails only its two `tool:` rows, `ir` and `drc` (below); `make
+  ir-flat` and `make drc-nested` stand in and pass. Sign-off's own
+  verdict is therefore not SIGNOFF PASS.
+- **Design-rule repair of the route stage under case analysis.** The
+  route stage repairs design rules with `scan_en` and `scan_mode` held
+  at 0 by the `func` mode's case analysis, so it does not see the test
+  nets; placement and, from commit eca802a, the ECO lift those
+  constants. On the layouts of 3e7c75a a `scan_en` net was left 340 um
+  long by the route stage (0.43 ns of slew against 0.32 ns); the ECO
+  routed it again on its own (90.7 um on M6), and the full reroute that
+  follows its repair cost a `scan_out[13]` path 22 ps, which the ECO's
+  second pass won back (+29.8 ps on that path at sign-off of db12937).
+  The route stage itself is unchanged.
+- **Runs by hand.** The top's second ECO pass of db12937 and both
+  sign-offs were run with the commands and keys of `make` after a
+  session stop had ended `make`'s run of that pass; `make signoff` as
+  one command has not run at db12937 (`runs/release_1_2.rst`).
+- **Metal-only trials.** The top's trial ran on the layouts of db12937
+  (`make spare-trial-bridge BRIDGE_ECO_THREADS=6`): `frozen`, `equiv`,
+  `routing` and `lvs` pass and `drc` is open on its `tool:` row (1,152
+  M4.W.3 markers, all on the partitions' SRAMs by `make drc-nested`).
+  Its first session stopped with DRT-1231 on an untouched scan-enable
+  pin and the second routed with 0 markers. The partition's trial ran
+  on the layouts of 9d6bdf5, whose partition is byte for byte that of
+  db12937, and passed `frozen`, `equiv`, `routing`, `drc` and `lvs`.
 
 Items carried from release 1.1:
 
 - **Setup margin at the top.** Balancing the H-tree taps at SS and FF
   together, which keeps the budgets, spreads the taps to 15.3 ps at SS in
-  release 1.1, 14.9 ps on the layouts of 9d6bdf5 and 13.7 ps on those
-  of 3e7c75a (limit 20 ps). In release 1.1 the top's worst setup path
-  ran between the two spine taps (+5.9 ps); on the layouts of 3e7c75a
-  sign-off reads +17.1 ps, on `u_port3`'s `scan_out[1]` to
-  `scan_out[13]`, the path that the ECO of 6efd939 took to -6.1 ps.
+  release 1.1, 14.9 ps on the layouts of 9d6bdf5 and 13.3 ps on those
+  of db12937 (limit 20 ps). In release 1.1 the top's worst setup path
+  ran between the two spine taps (+5.9 ps); on the layouts of db12937
+  sign-off reads +27.3 ps, from the spine's core reset synchroniser to
+  an event counter, and +29.8 ps on `u_port3`'s `scan_out[1]` to
+  `scan_out[13]`.
 - **Partition power** fell only from 53.66 to 53.60 mW. The SRAMs' fixed
   36.5 mW is most of it, so the recovered hold cells save little power.
 - **Top chains 16 and 17** stay 2,948 and 191 flops long, because chain 17
@@ -236,13 +234,13 @@ Items carried from release 1.1:
   (`xdb_tag_alloc.sv` line 189), which its limits allow.
 
 The `ir` and `drc` rows of the top are those of release 1.0, tried again
-on the layouts of 3e7c75a:
+with `signoff` 1.6d on the layouts of db12937:
 
 - **Top, `ir` (`tool:` rows on VDD and VSS).** Sign-off's drop analysis
   gives each instance one node, so each partition's whole 53.5 mW enters
   at the one point of its M5 pin straps nearest its centre, which reads
   20.4 mV (2.92%) on VDD and 20.6 mV (2.94%) on VSS there on the layouts
-  of 9d6bdf5 and of 3e7c75a (release 1.1: 4.36% and 4.00%, before the top grid's second
+  of 9d6bdf5, 3e7c75a and db12937 (release 1.1: 4.36% and 4.00%, before the top grid's second
   M6 set). The partition's abstract already gives all 15 M5 straps
   as pin shapes and every M6 strap lands on them, so no change of the
   abstract spreads the load (`runs/closure.rst`). `make ir-flat` stands
@@ -253,7 +251,7 @@ on the layouts of 3e7c75a:
   On the release 1.0 run `make ir-top`, which leaves the partitions' nodes
   out, gave 0.57% on VDD and 0.29% on VSS.
 - **Top, `drc` M4.W.3 (`tool:` row).** 1,152 markers on the layouts of
-  3e7c75a (9d6bdf5: 1,214; release 1.1: 1,076), each the M4
+  3e7c75a and db12937 (9d6bdf5: 1,214; release 1.1: 1,076), each the M4
   enclosure of a partition grid via onto an SRAM's M4 supply bar. The SRAMs
   have no layout; the partition's own run takes their empty cells as their
   LEF pins and passes, while the top's leaves them empty inside the
@@ -266,10 +264,10 @@ on the layouts of 3e7c75a:
   partition's 225 windows and 394 of the top's 1,014 together; the
   others were not checked by it. Every M4.W.3 marker of the top's draws
   lies on a partition SRAM.
-- Hold at the top is +32.9 ps at SS and +10.6 ps at FF in `func` on the
-  layouts of 3e7c75a, and +9.5 ps at FF in `scan`, from `scan_en` into
-  the spine's scan flops (9d6bdf5: +30.4 and +10.6 ps; release 1.1:
-  +21.0 and +10.4 ps). The ECO aims 6.7 ps there, and the full reroute
+- Hold at the top is +32.7 ps at SS and +10.4 ps at FF in `func` on the
+  layouts of db12937, and +8.6 ps at FF in `scan`, from `scan_en` into
+  the spine's scan flops (3e7c75a: +32.9, +10.6 and +9.5 ps; release
+  1.1: +21.0 and +10.4 ps in `func`). The ECO aims 6.7 ps there, and the full reroute
   after a repair can take part of it back.
 - In release 1.0 the partition's setup margin at SS was +1.5 ps at
   sign-off (release 1.1: +17.2 ps, after an ECO from -7.9 ps). It is built
@@ -299,8 +297,9 @@ on the layouts of 3e7c75a:
   ahead is clear, so such a reset cannot show that mutant.
 - The hand-off SDC views name one reference register for each clock,
   picked with the three corners loaded, while sign-off picks one at each
-  corner. On the layouts of 604ef45 their mean arrivals differ by at
-  most 0.43 ps (the bridge's `clk` at FF; release 1.1: 0.38 ps at SS);
+  corner. On the layouts of db12937 their mean arrivals differ by at
+  most 0.93 ps (the bridge's `clk` at FF; 604ef45: 0.43 ps; release
+  1.1: 0.38 ps at SS);
   their late and early arrivals, which the port checks count from, were
   not compared (`doc/integration.rst`, Hand-off views).
 - The SPEF of the three corners are identical, since the kit has one set
