@@ -407,15 +407,39 @@ every corner as far as mean arrivals go. The views name
 and ``u_spine.counts[656]`` and ``u_spine.u_apb_slave.data0[19]`` in the
 bridge.
 
-The offsets compare mean arrivals, which is what the pick ranks. An
-output's setup check counts from the reference register's late arrival
-and an input's hold check from its early arrival, and two registers with
-nearly the same mean can lie further apart there: on the top of release
-1.2's first run, sign-off's SS pick and the pick of a session with SS and
-FF loaded were 0.2 ps apart in mean and 5.5 ps apart in late arrival
-(``runs/release_1_2.rst``, first release run, Cause). The late and early
-distances between the views' registers and sign-off's picks were not
-measured.
+The offsets compare mean arrivals, which is what the pick ranks. A port
+check counts from the reference register's late or early arrival, and
+two registers with nearly the same mean can lie further apart there: on
+the top of release 1.2's first run, sign-off's SS pick and the pick of a
+session with SS and FF loaded were 0.2 ps apart in mean and 5.5 ps apart
+in late arrival (``runs/release_1_2.rst``, first release run, Cause).
+The table below gives the same two registers of each session at their
+late and early arrivals (the rising edge's maximum and minimum with the
+5% derate; view's register minus sign-off's pick), from the same six
+sessions.
+
+.. table:: Late and early arrival of the views' registers against sign-off's pick, release 1.2 (ps)
+
+   ==============  =====  ======  ============  =============
+   Level           Clock  Corner  Late offset   Early offset
+   ==============  =====  ======  ============  =============
+   ``xdb_port``    clk    SS      +1.86         -1.55
+   ``xdb_port``    clk    TT      +1.08         -1.70
+   ``xdb_port``    clk    FF      +0.28         -0.08
+   ``xdb_bridge``  clk    SS      +0.74         +0.01
+   ``xdb_bridge``  clk    TT      -0.13         -0.52
+   ``xdb_bridge``  clk    FF      -0.83         -1.04
+   ``xdb_bridge``  pclk   SS      -0.21         -0.02
+   ``xdb_bridge``  pclk   TT      +0.00         +0.00
+   ``xdb_bridge``  pclk   FF      -0.11         -0.02
+   ==============  =====  ======  ============  =============
+
+So a port check of a hand-off view that counts from one of these
+arrivals sits at most 1.86 ps from where sign-off's single-corner pick
+would put it (the partition's ``clk`` at SS, late), which is less than
+the least port margin that ``make budgets`` finds (2.7 ps). Which check
+gains and which loses follows the sign and the side; the views were not
+timed against sign-off's picks check by check.
 
 A view is kept only when plain ``sta`` reads it back in a scratch folder
 (``build/handoff/logs/read/<level>.<mode>/``) that holds the level's

@@ -8,6 +8,8 @@
 #     openroad -no_init -exit runs/experiments/handoff_offset.tcl
 # The bridge also needs OFFSET_PORT_LIB (%ROLE% for slow, typical or
 # fast) and OFFSET_PORT_LEF. OFFSET_TABLE, if set, gets the rows.
+# Each OFFSET row (mean arrivals) is followed by OFFSET_MAX and OFFSET_MIN
+# rows: the two registers' late and early arrivals and their difference.
 
 proc offset_fail {message} {
   puts "OFFSET FAIL $::session: $message"
@@ -148,6 +150,22 @@ proc arrival {pin clock} {
   return [expr {[lindex [dict get $times $clock] 1] * 1e12}]
 }
 
+# Late (max) or early (min) arrival of the clock's upright rising edge,
+# as the port checks count from it: output setup from the late, input
+# hold from the early
+proc side_arrival {pin clock side} {
+  set times {}
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
+    if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    offset_fail "[get_full_name $pin] has no $side rising arrival of $clock"
+  }
+  return [expr {[tcl::mathfunc::$side {*}$times] * 1e12}]
+}
+
 set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
 if {[lsort [dict keys $named]] ne $clocks} {
   offset_fail "$view names reference registers for [lsort [dict keys $named]], the design has clocks $clocks"
@@ -179,6 +197,13 @@ foreach clock $clocks {
     [format %+.2f [expr {$view_time - $picked_time}]] [format %+.2f [expr {$view_time - $mean}]]]
   puts "OFFSET [join $row \t]"
   lappend rows [join $row \t]
+  # The same two registers at their late and early arrivals
+  foreach side {max min} {
+    set view_side   [side_arrival $view_pin $clock $side]
+    set picked_side [side_arrival $picked_pin $clock $side]
+    puts [format "OFFSET_%s %s\t%s\t%s\t%s\t%.2f\t%.2f\t%+.2f" [string toupper $side] $top $mode $clock $corner \
+      $view_side $picked_side [expr {$view_side - $picked_side}]]
+  }
 }
 
 if {[info exists ::env(OFFSET_TABLE)] && $::env(OFFSET_TABLE) ne ""} {

@@ -299,9 +299,10 @@ with `signoff` 1.6d on the layouts of db12937:
   picked with the three corners loaded, while sign-off picks one at each
   corner. On the layouts of db12937 their mean arrivals differ by at
   most 0.93 ps (the bridge's `clk` at FF; 604ef45: 0.43 ps; release
-  1.1: 0.38 ps at SS);
-  their late and early arrivals, which the port checks count from, were
-  not compared (`doc/integration.rst`, Hand-off views).
+  1.1: 0.38 ps at SS),
+  and their late and early arrivals, which the port checks count from,
+  by at most 1.86 ps (the partition's `clk` at SS), against a least
+  port margin of 2.7 ps (`doc/integration.rst`, Hand-off views).
 - The SPEF of the three corners are identical, since the kit has one set
   of extraction rules; corners differ only in the cell Liberty.
 - The locked cell limits (48,000 and 22,000) stand at twice the statement
