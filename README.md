@@ -34,9 +34,11 @@ the ECO stage changed after it. The top's ECO stage routes every signal
 wire again after its repair and, from commit f484d3e, runs a second pass
 on its own result when that result misses timing or a slew or
 capacitance limit, as it did here (-5.0 ps setup after the first pass,
-+27.3 ps after the second). The second pass and both sign-offs were run
-with `make`'s commands by hand, after a session stop had ended `make`'s
-run of that pass (`runs/release_1_2.rst`).
++27.3 ps after the second). The second pass was run with the
+Makefile's command by hand, after a session stop had ended `make`'s run
+of it. `make signoff` at commit 54d6e7b, whose flow files are those of
+db12937, rebuilt nothing, repeated both verdicts and the own checks,
+and ended with status 0 (`runs/release_1_2.rst`).
 
 Earlier layouts of the mended RTL are not signed off: those of commit
 9d6bdf5 fail the top's `goals` (die 96,917 um2) and `make flat-timing`
@@ -198,10 +200,12 @@ in `signoff/pending` with its figure and reason. In release 1.2
   follows its repair cost a `scan_out[13]` path 22 ps, which the ECO's
   second pass won back (+29.8 ps on that path at sign-off of db12937).
   The route stage itself is unchanged.
-- **Runs by hand.** The top's second ECO pass of db12937 and both
-  sign-offs were run with the commands and keys of `make` after a
-  session stop had ended `make`'s run of that pass; `make signoff` as
-  one command has not run at db12937 (`runs/release_1_2.rst`).
+- **Second ECO pass by hand.** The top's second ECO pass of db12937 was
+  run with the Makefile's command after a session stop had ended
+  `make`'s run of it; a clean build of these layouts with one `make`
+  has not run. `make signoff` ran as one command at commit 54d6e7b on
+  these layouts (no flow stage rebuilt) and ended with status 0
+  (`runs/release_1_2.rst`).
 - **Metal-only trials.** The top's trial ran on the layouts of db12937
   (`make spare-trial-bridge BRIDGE_ECO_THREADS=6`): `frozen`, `equiv`,
   `routing` and `lvs` pass and `drc` is open on its `tool:` row (1,152
