@@ -2217,6 +2217,95 @@ module xdb_bridge_tb;
     check_capture(p);
   endtask
 
+  // Report of a lone timeout. Every port launches reads on tags 0 to
+  // k of one stream and answers all but tag k, so that tag k's
+  // timeout is the port's only error and its first-error capture must
+  // hold exactly that report: code 9 of the stream's direction and
+  // ERRH1 bits 7:0 equal to {generation, tag}, all other header bits
+  // 0. The second round takes tag k again in the other generation.
+  // k is 8'h55 or 8'h2A by port and direction, so that on each port
+  // the two directions set every tag bit both ways.
+  localparam int REPORT_PERIOD = 128;
+
+  function automatic int report_tag(int p, int from);
+    return (p + from) % 2 == 0 ? 'h55 : 'h2A;
+  endfunction
+
+  task automatic report_round(input int from, input int round, output job_t kept [4]);
+    int    side;
+    int    k;
+    int    found;
+    job_t  j;
+    logic [31:0] want;
+    side = 1 - from;
+    clear_regs(4'hF, 4'hF);
+    for (int i = 0; i <= 'h55; i++)
+      for (int p = 0; p < 4; p++)
+        if (i <= report_tag(p, from)) begin
+          tmp_send = from == 0 ? g.ig_request(p, 1) : g.eg_request(p, 1);
+          push_send(p, from, 1, tmp_send);
+        end
+    for (int p = 0; p < 4; p++) begin
+      k = report_tag(p, from);
+      wait_jobs(p, side, k + 1);
+      found = 0;
+      for (int i = 0; i <= k; i++) begin
+        j = take_job(p, side);
+        if (job_tag(j) == k) begin
+          kept[p] = j;
+          found++;
+        end else begin
+          tmp_send = answer(p, j);
+          push_send(p, side, 2, tmp_send);
+        end
+      end
+      if (found != 1)
+        fail($sformatf("bench case: port %0d side %0d round %0d: tag %02h seen %0d times",
+                       p, side, round, k, found));
+    end
+
+    // Tag k times out between three and four periods after its launch
+    wait_cycles(4 * REPORT_PERIOD + 80);
+    for (int p = 0; p < 4; p++) begin
+      k    = report_tag(p, from);
+      want = {24'd0, round[0], 7'(k)};
+      if (cap_size(p) != 1 || cap_first(p).code != {from[0], 4'(ERR_TIMEOUT)} ||
+          cap_first(p).h0 != 32'd0 || cap_first(p).h1 != want)
+        fail($sformatf({"bench case: port %0d round %0d: the model expects %0d captures, ",
+                        "first %02h %08h %08h, meant one timeout with %08h"},
+                       p, round, cap_size(p), cap_first(p).code, cap_first(p).h0,
+                       cap_first(p).h1, want));
+      check_capture(p);
+    end
+  endtask
+
+  task automatic report_timeouts(input int from);
+    int    side;
+    job_t  kept [2][4];
+    side = 1 - from;
+    enable_ports(4'hF, 24'(REPORT_PERIOD));
+    for (int p = 0; p < 4; p++) begin
+      strict_alloc[p][from] = 1;
+      hold_cpl[p][side]     = 1;
+    end
+    report_round(from, 0, kept[0]);
+    report_round(from, 1, kept[1]);
+
+    // Late completions of both generations free tag k again
+    for (int p = 0; p < 4; p++)
+      for (int round = 0; round < 2; round++) begin
+        tmp_send = answer(p, kept[round][p]);
+        push_send(p, side, 2, tmp_send);
+      end
+    drain(400, 1);
+    for (int p = 0; p < 4; p++) begin
+      hold_cpl[p][side]     = 0;
+      strict_alloc[p][from] = 0;
+      check_events(p);
+      check_capture(p);
+    end
+  endtask
+
   task automatic race_case(input int p, input int delay);
     job_t  a;
     send_t s;
@@ -2603,6 +2692,12 @@ module xdb_bridge_tb;
     for (int p = 0; p < 4; p++) begin
       two_timeouts(p, 1 - p % 2);
       two_timeouts(p, p % 2);
+    end
+
+    // Report of a lone timeout, each direction on every port
+    if (case_on("timeout_report")) begin
+      report_timeouts(0);
+      report_timeouts(1);
     end
 
     // Release of quarantined tags by direction
