@@ -215,6 +215,20 @@ in `signoff/pending` with its figure and reason. In release 1.2
   on the layouts of 9d6bdf5, whose partition is byte for byte that of
   db12937, and passed `frozen`, `equiv`, `routing`, `drc` and `lvs`.
 
+- **Bench of commit 31e09ba.** The `tags` run has a directed case in
+  which a lone timeout must be each port's only first-error capture,
+  with its tag and generation in ERRH1 (`runs/timeout_report.rst`). It
+  fails with the ingress or the egress timeout header of `xdb_report`
+  left unloaded, which every run of the earlier bench passed. CI passed
+  on it; sign-off's `gatesim` and the full sign-off of both levels have
+  not run with this bench (the layouts of db12937 were judged with the
+  bench of 54d6e7b).
+- **Benches at other `NUM_WINDOWS`.** The bench runs only at the built
+  value 4. With `NUM_WINDOWS` set to 16 in a scratch copy its
+  configuration leaves address translation entries unwritten and the
+  `tags` run stops on the bench's own check at cycle 4545, so no bench
+  run exists at 8 or 16 windows.
+
 Items carried from release 1.1:
 
 - **Setup margin at the top.** Balancing the H-tree taps at SS and FF
