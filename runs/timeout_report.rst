@@ -81,13 +81,22 @@ ended SIGNOFF FAIL, 13 of 14 items passed, the ``tags`` run failing with
 the lines in the table above: 656 s with line 90 removed, 680 s with line
 93 removed. The other ten runs passed with either fault.
 
+Sign-off's ``gatesim`` of ``xdb_port`` with the bench of 31e09ba, on the
+partition built by that CI run (``--only gatesim -D stage=4_cts -j 6``):
+PASS, 22 of 22 items in 1,768 s. Every run, ``tags`` included, passed from
+three random starts and from all ones on the synthesized netlist and on
+the netlist after the clock-tree stage (scan chains stitched), with the
+partition netlists in all four places of the top's RTL. This is not the
+final netlist.
+
 Not run
 =======
 
-- The full sign-off of both levels was not run with this bench. The
-  layouts of db12937 and their ``gatesim`` results are from the bench of
-  commit 54d6e7b, and the layouts are not on the machine that ran this
-  record (a clean build takes about seven hours).
+- The full sign-off of both levels was not run with this bench, nor
+  ``gatesim`` on the final netlists or at the top. The layouts of db12937
+  and their ``gatesim`` results are from the bench of commit 54d6e7b, and
+  the layouts are not on the machine that ran this record (a clean build
+  takes about seven hours).
 - ``NUM_WINDOWS`` other than 4. Sign-off's benches cannot override a
   parameter, and the block is built at 4. In a scratch copy with
   ``xdb_pkg::NUM_WINDOWS`` set to 16 the ``tags`` run stops at cycle 4545,

@@ -220,9 +220,10 @@ in `signoff/pending` with its figure and reason. In release 1.2
   with its tag and generation in ERRH1 (`runs/timeout_report.rst`). It
   fails with the ingress or the egress timeout header of `xdb_report`
   left unloaded, which every run of the earlier bench passed. CI passed
-  on it; sign-off's `gatesim` and the full sign-off of both levels have
-  not run with this bench (the layouts of db12937 were judged with the
-  bench of 54d6e7b).
+  on it, and sign-off's `gatesim` of the partition passed on its
+  synthesized and clock-tree-stage netlists; `gatesim` on the final
+  netlists and the full sign-off of both levels have not run with this
+  bench (the layouts of db12937 were judged with the bench of 54d6e7b).
 - **Benches at other `NUM_WINDOWS`.** The bench runs only at the built
   value 4. With `NUM_WINDOWS` set to 16 in a scratch copy its
   configuration leaves address translation entries unwritten and the
